@@ -1,0 +1,190 @@
+GAIRDNER-L1D plan
+=================
+
+GAIRDNER-L1D is the data array and fill-buffer forwarding path of one core's
+L1 data cache: 48 KB, 12 ways, 64-byte lines, in ASAP7 at 850 MHz (1176 ps)
+at SS, 0.63 V, 100 C. It serves three 16-byte loads, one 32-byte store and one
+32-byte fill beat a cycle. The behaviour at the ports is specified in the
+interface document. This document describes how the block is built: its
+partitions, pipeline, floorplan, clocking, power grid and test.
+
+Organisation
+------------
+
+The array is cut into eight 8-byte columns. Column ``s`` is one instance of
+the hardened partition ``l1d_slice`` (``u_slice0`` to ``u_slice7``, with a
+tied ``slice_id``). The top ``gairdner_l1d`` holds the port registers, the
+buffer table (address match, allocation, drops, fill checks, completion), the
+store routing, the install and victim-read scheduler, the eviction port, the
+three load aligners and the register port.
+
+Each slice holds:
+
+* six memories ``fakeregfile_128x64`` (128 rows of 64 bits, one read and one
+  write port, bit write mask) behind the wrapper ``l1d_sram``, three per bank,
+  one per way group; the row is ``{way[1:0], set[4:0]}``;
+* its 8-byte column of the 24 buffers (``NUM_FILL_BUFFERS`` fill buffers and
+  eight line buffers), with a valid bit per byte;
+* the per-macro read-port selection and the per-byte select that serves the
+  three load ports from the memories, the buffers or the arriving fill beat;
+* the store, install, fill and victim write paths and the eviction readout.
+
+``NUM_FILL_BUFFERS`` is the sizing parameter (16 planned, legal 12 to 20). It
+is set in the top and passed to every slice.
+
+Load pipeline
+-------------
+
+A load presented in cycle t returns its data in cycle t+5.
+
+=====  =========  ============================================================
+Edge   Place      Work in the cycle that ends at this edge
+=====  =========  ============================================================
+t+1    top        input register near the load pins
+t+2    top, slice line B and its set, request broadcast to the slices;
+                  address match of both lines against 24 buffers in the top
+t+3    slice      read-port selection per memory, memory address set-up
+                  (memories read at this edge); buffer hit IDs arrive
+t+4    slice      memory data (218 ps) and per-byte select into the column
+                  register (3 x 64 bits and a bytes-valid bit per port)
+t+5    top        aligner: rotate each column into the port's 16-byte frame,
+                  OR-merge the frames, AND the bytes-valid bits, output
+                  register
+=====  =========  ============================================================
+
+Stores, installs and victim reads use the same slots. A store accepted in
+cycle s is matched in the top in cycle s+1, writes the memory at edge s+3 and
+merges into its fill buffer at edge s+4. An install or victim read decided
+by the top in cycle k+1 uses the memory's write or read port at edge k+3, as a
+load or store of cycle k would. A fill beat presented in cycle f is registered
+at the slice's south pins at edge f+1, checked by the top in cycle f+1 and
+written into its buffer at edge f+2.
+
+Each slice applies the read-port rule of the interface document itself, from
+the broadcast request. A victim read always wins the port in the slice; the
+top issues one only when no load of that slot needs the memory, or when it is
+forced.
+
+Partition interface
+-------------------
+
+Every slice input is registered at the slice boundary except ``fill_write``,
+and every slice output except ``ev_data`` comes from a register. ``slice_id``
+gives the column ``c = slice_id``, the half line ``slice_id[2]`` and the
+32-byte lane ``slice_id[1:0]``. The top wires lane ``j`` of the store, fill
+and eviction buses to slices ``j`` and ``j+4``. Per-port buses are packed
+with port 0 in the low bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - Pin
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - north
+     - clock, at the centre of the north edge
+   * - ``rst_n``
+     - in
+     - north
+     - second stage of the top's reset pipeline; the slice adds the third
+   * - ``slice_id[2:0]``
+     - in
+     - north
+     - tied in the top
+   * - ``req_valid[2:0]``
+     - in
+     - north
+     - load request of the slot (from the top's input register, enable
+       applied)
+   * - ``req_offset[17:0]``, ``req_size[11:0]``
+     - in
+     - north
+     - ``addr[5:0]`` and ``size`` of each load
+   * - ``req_bank[2:0]``
+     - in
+     - north
+     - bank of line A (line B is in the other bank)
+   * - ``req_set_a[14:0]``, ``req_way_a[11:0]``, ``req_hit_a[2:0]``
+     - in
+     - north
+     - line A's set, way and hit bit
+   * - ``req_set_b[14:0]``, ``req_way_b[11:0]``, ``req_hit_b[2:0]``
+     - in
+     - north
+     - line B's set, way and hit bit (set is ``set_a + bank`` modulo 32)
+   * - ``hit_valid_a[2:0]``, ``hit_id_a[14:0]``
+     - in
+     - north
+     - buffer that matches line A, one cycle after the request
+   * - ``hit_valid_b[2:0]``, ``hit_id_b[14:0]``
+     - in
+     - north
+     - buffer that matches line B, one cycle after the request
+   * - ``st_valid``, ``st_half``
+     - in
+     - north
+     - store of the slot and its half line (``addr[5]``)
+   * - ``st_array``, ``st_bank``, ``st_set[4:0]``, ``st_way[3:0]``
+     - in
+     - north
+     - write the memory at this bank, set and way
+   * - ``st_buffer``, ``st_buffer_id[4:0]``
+     - in
+     - north
+     - merge into this fill buffer
+   * - ``st_mask[7:0]``, ``st_data[63:0]``
+     - in
+     - north
+     - the slice's lane of the store
+   * - ``inst_valid``, ``inst_id[4:0]``, ``inst_bank``, ``inst_set[4:0]``,
+       ``inst_way[3:0]``
+     - in
+     - north
+     - install of the slot: write the buffer's column into the memory row
+   * - ``vic_valid``, ``vic_id[4:0]``, ``vic_bank``, ``vic_set[4:0]``,
+       ``vic_way[3:0]``
+     - in
+     - north
+     - victim read of the slot: read the memory row into the line buffer,
+       all bytes valid, one edge after the read
+   * - ``alloc_valid``, ``alloc_id[4:0]``
+     - in
+     - north
+     - clear the valid bits of a newly allocated fill buffer
+   * - ``alloc_line_valid``, ``alloc_line_id[4:0]``
+     - in
+     - north
+     - clear the valid bits of a newly allocated line buffer (stream or
+       castout; a castout request sends both clears in one cycle)
+   * - ``evr_id[4:0]``
+     - in
+     - north
+     - line buffer to drive onto ``ev_data`` in the next cycle
+   * - ``fill_write``
+     - in
+     - north
+     - the beat in the slice's fill register is accepted (combinational from
+       the top, in the cycle after the beat)
+   * - ``col_data[191:0]``, ``col_valid[2:0]``
+     - out
+     - north
+     - column register: bytes that each load reads from this column (others
+       zero), and whether all of them were available (1 when the load does
+       not touch the column)
+   * - ``fill_id[4:0]``, ``fill_beat``, ``fill_data[63:0]``
+     - in
+     - south
+     - the L2's beat, straight from the top's fill ports
+   * - ``ev_data[63:0]``
+     - out
+     - south
+     - the column of line buffer ``evr_id``, combinational from the slice's
+       ``evr_id`` register
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - south
+     - scan; the eight chains are stitched after placement
