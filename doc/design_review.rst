@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second set of cases
+came later from a reading of the plan and the requirements, with nothing run.
+Each fault below changed the specification or the plan. The last column names
+the bench run (``+test=...``), model or layout run that covers it. A run that
+is not yet built is marked as planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A store with the old hit bit merges into a fill buffer after its
+       install copied it, and a later store with the new hit writes only the
+       array. A load after both finds each copy missing one store.
+     - high
+     - From install issue until the buffer stops matching, a matching store
+       writes the buffer and the array at the buffer's way. An install waits
+       until no store to its line is still to merge.
+     - ``+test=install`` (store and load swept from six cycles before the
+       install to two after the window); the cycle model
+   * - R2
+     - A line streamed into a line buffer is allocated again, so two buffers
+       match it and the stale one wins after the install. A castout waiting
+       on ``ev_ready`` is refetched from stale L2 data.
+     - high
+     - At most one buffer matches a line. Allocating or dropping a streamed
+       line frees its buffer. A castout matches until its second beat is
+       accepted. Allocating a held line sets ``alloc_conflict``; stream with
+       castout is illegal.
+     - ``+test=stream``; at most one match checked in the message model
+   * - R3
+     - A north band left over from 52% slices (about 26 to 30 um) cannot
+       carry the 390 load-data wires and 190 broadcast wires at its worst
+       cut.
+     - high
+     - Bands sized from their cuts: north about 45 um, south about 12 um,
+       strip about 805 x 161 um, slice scan ports on the south edge.
+     - net count across the strip centre at floorplan; band global route at
+       12 and 20 fill buffers (planned)
+   * - R4
+     - Victim reads that beat loads, and installs against stores, take about
+       a quarter of a load a cycle and half a store port.
+     - medium
+     - Victim reads wait for a cycle with no load on their memory, installs
+       for one with no store on theirs, each forced after a bound set in
+       ``CONTROL``.
+     - ``+test=workload`` (every fill casts out a dirty line, 48 load bytes a
+       cycle); ``+test=conflicts`` (forced counts)
+   * - R5
+     - The top leaves reset before the slices, so a load in the first cycle
+       reaches slices still in reset and returns data of no request.
+     - medium
+     - One reset pipeline of equal depth to every register group; the whole
+       block leaves reset on one edge.
+     - ``+test=reset`` (every port in each of the first eight cycles); the
+       four-state reset run (planned)
+   * - R6
+     - Credits and a beat in flight across a reset leave the L2 with extra
+       credits and land a stale beat in a reallocated buffer.
+     - medium
+     - The L2's credit count and undelivered beats reset with the block. A
+       beat not awaited is dropped and sets ``fill_drop``.
+     - ``+test=reset``
+   * - R7
+     - Hold padding on 864 SRAM input pins a slice (50 ps at every corner)
+       adds 1,700 to 4,300 cells and delay in the address path.
+     - medium
+     - Counted in the slice estimate and in the base of the late change's 3%,
+       with a 4 um strip kept free along each macro column's pin edge.
+     - hold-buffer count after the first slice hold repair (planned)
+   * - R8
+     - A 2% top share of the IR drop fails with point feeds at 1.7 W/mm2.
+     - medium
+     - 0.5% in the slice and 2.5% in the top, bumps modelled as pad-sized
+       feeds at most 50 um apart.
+     - the top's ``ir`` check with that bump model (planned)
+   * - R9
+     - The load and store order rests on a same-edge read returning the old
+       word, and the kit has no model of the memory.
+     - low
+     - The memory model returns the old word; the specification states it as
+       the memory assumption.
+     - ``+test=fillbuf`` and ``+test=random`` (load and store to one row in
+       the same and the next cycle)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A 16-byte load at 0x10FF8 crosses into a page that the TLB maps
+       elsewhere, but the block can only form 0x11000 for line B, and a
+       buffer holding that line answers with unrelated bytes.
+     - high
+     - Each load port carries ``ldN_ppn_next``, the next line's page, used
+       for line B when the load crosses a page.
+     - ``+test=split``
+   * - C2
+     - A store that hits a dirty victim after its row was read for castout
+       is lost.
+     - high
+     - The LSU clears the victim's tag, and has every store that hits it
+       accepted, no later than the castout request. The victim read comes in
+       a later cycle.
+     - ``+test=stream``; message model
+   * - C3
+     - A beat still in flight for a dropped streaming line lands in the same
+       ID after it is reused.
+     - high
+     - A dropped buffer keeps its ID until its awaited beats arrive, and
+       discards them without an error.
+     - ``+test=stream``; cycle model
+   * - C4
+     - Drops share the allocation handshake, whose ready waits for free
+       buffers, so two cores can each wait for the other's invalidation.
+     - high
+     - Drops have their own handshake (``mq_drop_valid``, ``mq_drop_ready``),
+       ready whenever the block is out of reset.
+     - ``+test=allbusy``
+   * - C5
+     - A line invalidated just after its install is still served from its
+       fill buffer during the window.
+     - medium
+     - A drop also ends the match of a fill buffer, installed or not, and the
+       LSU waits for the drop's acceptance before acknowledging.
+     - ``+test=stream``
+   * - C6
+     - With two castouts in flight, ``mq_done_id`` names a line buffer that
+       the LSU was never told of.
+     - medium
+     - ``mq_line_id`` returns the line buffer of a castout or stream request
+       with the request; done names that ID.
+     - ``+test=stream``
