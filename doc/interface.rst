@@ -230,7 +230,8 @@ following hold:
 * every line that it reads has a source;
 * every byte that it reads from a buffer is valid there, or arrives with a
   fill beat in time (see `Order of requests`_);
-* it did not lose the array's read port (see `Macro read ports`_);
+* every line that it reads from the array got its memory's read port in
+  every column (see `Macro read ports`_);
 * the block was out of reset in each of cycles t to t+5.
 
 The data of a served load is the line's current content: every store accepted
@@ -245,10 +246,12 @@ row ``{way[1:0], set}`` of memory (bank, way group) in every column it reads
 from line A, and likewise for line B. A load that reads a line from a buffer,
 or has no hit for it, needs no memory for that line.
 
-Two loads presented in the same cycle conflict when, in some column that both
-read, they need different rows of one memory. The lower-numbered port wins
-and the other is not served. Loads that need the same row of a memory share
-its read. A victim read (see `Castouts and evictions`_) that is forced wins
+In each column, the read port of a memory goes to the lowest-numbered load
+of the cycle that needs it. Other loads that need the same row share that
+read, and loads that need another row of that memory lose the port. So when
+port 0 and port 2 need row X and port 1 needs row Y of one memory, ports 0 and
+2 read X and port 1 loses. A load that loses the port in some column is not
+served, unless a buffer supplies that line. A victim read (see `Castouts and evictions`_) that is forced wins
 over every load, and a load that needs another row of its memory in any column
 is not served. Throughput (three loads a cycle) is stated for traffic in which
 no two loads need different rows of one memory.

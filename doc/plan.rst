@@ -30,7 +30,8 @@ Each slice holds:
 * the store, install, fill and victim write paths and the eviction readout.
 
 ``NUM_FILL_BUFFERS`` is the sizing parameter (16 planned, legal 12 to 20). It
-is set in the top and passed to every slice.
+is a constant of the package ``l1d_pkg``, which the top and the slice share,
+so the slice is instantiated without a parameter override.
 
 Load pipeline
 -------------
