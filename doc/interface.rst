@@ -470,6 +470,10 @@ Wherever requests meet on one line, row, buffer or port, the outcome is:
    * - allocation and drop of the same line in one cycle
      - the allocation happens, then the drop stops the new buffer too; the
        LSU must not send this
+   * - drop accepted in cycle t and the install of its fill buffer
+     - an install issued up to cycle t+1 completes and reports done; a later
+       one is cancelled. The LSU never sets the tag of a line it dropped,
+       whatever done reports
    * - drop and a load of its line
      - loads presented in the drop's cycle may still be served from the
        buffer; loads from the next cycle on are not
