@@ -1,0 +1,42 @@
+# CLOCK
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan shift is held off here and timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# LSU interface
+set_input_delay {*}$outside -max 470 [get_ports {ld?_valid ld?_addr* ld?_size* ld?_hit ld?_way* ld?_hit_next ld?_ppn_next*}]
+set_input_delay {*}$outside -max 470 [get_ports {st_valid st_addr* st_hit st_way* st_mask* st_data*}]
+set_input_delay {*}$outside -max 470 [get_ports {mq_valid mq_addr* mq_way* mq_stream mq_castout mq_victim_addr* mq_drop_valid mq_drop_addr*}]
+set_output_delay {*}$outside -max 590 [get_ports {ld?_data* st_ready mq_ready mq_id* mq_line_id* mq_done_* mq_drop_ready}]
+
+# L2 interface
+set_input_delay {*}$outside -max 530 [get_ports {fill_valid fill_id* fill_beat fill_data* ev_ready}]
+set_output_delay {*}$outside -max 530 [get_ports {fill_credit ev_valid ev_addr* ev_beat ev_data*}]
+
+# Register port
+set_input_delay {*}$outside -max 590 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max 590 [get_ports {reg_ack reg_rdata*}]
+
+# Reset and scan
+set_input_delay {*}$outside -max 590 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 590 [get_ports {scan_out*}]

@@ -1,0 +1,69 @@
+{
+  "top": "gairdner_l1d",
+  "files": [
+    "rtl/l1d_pkg.sv",
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_sram.sv",
+    "rtl/l1d_slice_entry.sv",
+    "rtl/l1d_slice_load.sv",
+    "rtl/l1d_slice.sv",
+    "rtl/l1d_find_first.sv",
+    "rtl/l1d_line_choice.sv",
+    "rtl/l1d_reset_pipe.sv",
+    "rtl/l1d_reg_port.sv",
+    "rtl/l1d_buffer_entry.sv",
+    "rtl/l1d_buffer_table.sv",
+    "rtl/l1d_mq_port.sv",
+    "rtl/l1d_fill_check.sv",
+    "rtl/l1d_load_request.sv",
+    "rtl/l1d_store_route.sv",
+    "rtl/l1d_array_sched.sv",
+    "rtl/l1d_evict_port.sv",
+    "rtl/l1d_aligner.sv",
+    "rtl/gairdner_l1d.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gairdner_l1d_tb",
+    "files": [
+      "model/l1d_ref_pkg.sv",
+      "tb/l1d_tb_pkg.sv",
+      "tb/l1d_tb_checker.sv",
+      "tb/gairdner_l1d_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/l1d_ref_pkg.sv",
+  "macros": [
+    "l1d_slice",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gairdner_l1d/config.mk",
+    "sdc": [
+      "constraints/gairdner_l1d.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run, oldest first. The RTL of every run so far is that of
+commit d315492, and the scripts are those of the working tree. Synthesis
+rows give the slack of the synthesis estimate of the layout (wires, buffers
+and a clock tree at SS), since nothing is placed yet. Hold, overflow and DRC come with the layout.
+Area is standard-cell area without the SRAMs (six per slice, 1,651 um2 in
+all) or the slices at the top. Cells are standard cells.
+
+=====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
+Run    Commit         Level           Buffers      Stage        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area (um2)  Cells   Record
+=====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
+S1     working tree   l1d_slice       16           synthesis    +5.9       0         --       --        --     2,002       14,134  first_synthesis.rst
+S1     working tree   gairdner_l1d    16           synthesis    +0.1       0         --       --        --     3,004       22,825  first_synthesis.rst
+S2     working tree   l1d_slice       12           synthesis    +4.2       0         --       --        --     1,781       12,406  fill_buffers.rst
+S2     working tree   gairdner_l1d    12           synthesis    +4.1       0         --       --        --     2,672       20,175  fill_buffers.rst
+S3     working tree   l1d_slice       20           synthesis    +3.6       0         --       --        --     2,267       16,278  fill_buffers.rst
+S3     working tree   gairdner_l1d    20           synthesis    +0.6       0         --       --        --     3,344       25,470  fill_buffers.rst
+S4     working tree   l1d_slice       16           synthesis    +2.8       0         --       --        --     1,999       13,745  clock_reference.rst
+S4     working tree   gairdner_l1d    16           synthesis    +1.4       0         --       --        --     3,003       22,799  clock_reference.rst
+S5     working tree   gairdner_l1d    16           synthesis    +1.8       0         --       --        --     3,002       22,766  first_synthesis.rst
+=====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
+
+S4 is a trial without the zero clock latency of the synthesis script and is
+not the flow as committed. S5 is the top with the Liberty view of the placed
+slice in place of a box of unknown timing.

@@ -1,0 +1,34 @@
+include = "signoff/gairdner_l1d.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gairdner_l1d/synth.v"
+def = "build/gairdner_l1d/final.def"
+gds = "build/gairdner_l1d/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gairdner_l1d.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gairdner_l1d.shift.sdc"]
+
+[[macro]]
+name = "l1d_slice"
+lef = "build/l1d_slice/l1d_slice.lef"
+gds = "build/l1d_slice/final.gds"
+lib = { slow = "build/l1d_slice/l1d_slice_slow.lib", typical = "build/l1d_slice/l1d_slice_typical.lib", fast = "build/l1d_slice/l1d_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[power]
+workload = "test=workload"
