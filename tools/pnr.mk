@@ -1,0 +1,100 @@
+# LAYOUT WITH LAYPNR THROUGH THE ORFS MAKE FLOW
+LAYPNR ?= /usr/local/bin/laypnr
+CORES ?= 0-$(shell expr $(THREADS) - 1)
+PNR_WORK = $(abspath $(BUILD))
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+ORFS_MAKE = taskset -c $(CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+.PHONY: place-slice place-top slice-views check-floorplan check-floorplan-case pictures
+
+# The synthesized netlist and the SDC stand in for the flow's own synthesis:
+# make gets both results as old (-o), and a new netlist removes 1_synth.odb so
+# that every stage after it is made again.
+define pnr_level
+$(1)_CONFIG = $(abspath flow/$(1)/config.mk)
+$(1)_WORK = $(PNR_WORK)/$(1)
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_NETLIST ?= $(BUILD)/$(1)/synth.v
+$(1)_SDC ?= constraints/$(1).sdc
+$(1)_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
+  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(3) \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$($(1)_NETLIST) $$@
+	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
+	rm -f $$(@D)/1_synth.odb
+
+# Hooks that the flow does not list as inputs of a stage restart it here.
+$$($(1)_RESULTS)/floorplan.inputs: $$($(1)_CONFIG) flow/pin_groups.tcl flow/scan_swap.tcl
+	mkdir -p $$(@D)
+	rm -f $$(@D)/2_1_floorplan.odb
+	touch $$@
+
+$$($(1)_RESULTS)/place.inputs: flow/scan_stitch.tcl flow/strips_hard.tcl flow/strips_soft.tcl
+	mkdir -p $$(@D)
+	rm -f $$(@D)/3_3_place_gp.odb
+	touch $$@
+
+# The flow itself restarts from the stage whose own inputs (pins, macros, grid)
+# changed, once any script is newer than the result.
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/floorplan.inputs \
+    $$($(1)_RESULTS)/place.inputs $(wildcard flow/*.tcl) $(2)
+	$$($(1)_ORFS) place
+
+# The open tools read layouts as DEF.
+$$($(1)_WORK)/$(1).def: $$($(1)_RESULTS)/3_place.odb flow/write_def.tcl
+	DEF_INPUT=$$< DEF_OUTPUT=$$@ taskset -c $(CORES) $(LAYPNR) -exit flow/write_def.tcl \
+	  > $$($(1)_WORK)/write_def.log
+endef
+
+$(eval $(call pnr_level,l1d_slice))
+$(eval $(call pnr_level,gairdner_l1d,$(PNR_WORK)/l1d_slice/l1d_slice.lef,SLICE_VIEWS=$(PNR_WORK)/l1d_slice))
+
+place-slice: $(l1d_slice_RESULTS)/3_place.odb
+place-top: $(gairdner_l1d_RESULTS)/3_place.odb
+
+# SLICE VIEWS FOR THE TOP
+# The abstract and the timing views come from the placed slice until the
+# routed one exists, each corner in a session of its own.
+slice-views: $(l1d_slice_WORK)/l1d_slice.lef
+$(l1d_slice_WORK)/l1d_slice.lef: $(l1d_slice_RESULTS)/3_place.odb flow/slice_views.tcl
+	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_slow \
+	  CORNER=WC VIEW=$(l1d_slice_WORK)/l1d_slice_slow.lib ABSTRACT=$@ > /dev/null
+	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_typical \
+	  CORNER=TC VIEW=$(l1d_slice_WORK)/l1d_slice_typical.lib > /dev/null
+	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_fast \
+	  CORNER=BC VIEW=$(l1d_slice_WORK)/l1d_slice_fast.lib > /dev/null
+
+# CHECKS
+check-floorplan: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l1d.def
+	python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml $(l1d_slice_WORK)/l1d_slice.def
+	python3 flow/checks/check_floorplan.py flow/checks/gairdner_l1d.toml \
+	  $(gairdner_l1d_WORK)/gairdner_l1d.def --lef $(l1d_slice_WORK)/l1d_slice.lef
+
+# The bad case must be rejected.
+check-floorplan-case:
+	! python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml \
+	  tests/cases/floorplan_bad/l1d_slice.def
+
+# PICTURES
+# Drawn by OpenROAD's viewer from the DEF, since laypnr draws none, and cut to
+# 16 colours to keep the files small.
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(CORES) openroad -exit flow/picture.tcl
+
+pictures: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l1d.def
+	mkdir -p doc/images
+	PICTURE_DEF=$(l1d_slice_WORK)/l1d_slice.def PICTURE=$(abspath doc/images/l1d_slice.png) \
+	  PICTURE_WIDTH=500 PICTURE_LAYERS="M5 M6" \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	  $(PICTURE) > $(l1d_slice_WORK)/picture.log
+	PICTURE_DEF=$(gairdner_l1d_WORK)/gairdner_l1d.def PICTURE=$(abspath doc/images/gairdner_l1d.png) \
+	  PICTURE_WIDTH=1200 PICTURE_LAYERS="M9" \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(l1d_slice_WORK)/l1d_slice.lef" \
+	  $(PICTURE) > $(gairdner_l1d_WORK)/picture.log
+	convert doc/images/l1d_slice.png -colors 16 doc/images/l1d_slice.png
+	convert doc/images/gairdner_l1d.png -colors 16 doc/images/gairdner_l1d.png
