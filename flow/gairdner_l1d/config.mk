@@ -1,0 +1,41 @@
+export DESIGN_NAME = gairdner_l1d
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/gairdner_l1d/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/gairdner_l1d.sdc
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export SLICE_VIEWS ?= $(PROJECT_DIR)/build/l1d_slice
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/l1d_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/l1d_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export DIE_AREA = 0 0 942.3 188.46
+export CORE_AREA = 1.08 1.08 941.22 187.38
+export SLICE_ORDER = 0 4 1 5 2 6 3 7
+export SLICE_ORIGIN = 177.456 13.23
+export SLICE_PITCH = 73.68
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_slices.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.02
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.85
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 64 65 66 67 68 69 70 71 72 73 74 75
+export SCAN_MAX_LENGTH = 400
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,40 @@
+export DESIGN_NAME = l1d_slice
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/l1d_slice/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/l1d_slice.sdc
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export DIE_AREA = 0 0 71.658 109.08
+export CORE_AREA = 1.08 1.08 70.578 108.0
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export HOLD_STRIP_WIDTH = 4
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 0 1 2 3 4 5 6 7
+export SCAN_MAX_LENGTH = 400
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/strips_hard.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/strips_soft.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
