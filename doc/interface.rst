@@ -393,16 +393,17 @@ group) in all eight columns. An install is issued only when
 
 * both beats have arrived and, for a castout request, the victim read has
   been issued in an earlier cycle;
-* no store to its line that was accepted in an earlier cycle has yet to merge
-  into the buffer;
+* no store to its line was accepted in the same cycle or the cycle before,
+  since such a store merges into the buffer after the install reads it;
 * no store accepted in the same cycle writes the array in that memory.
 
 An install that has waited ``CONTROL.install_bound`` cycles is forced:
 ``st_ready`` is taken low until the install is issued. After the install
 writes the array, ``mq_done`` reports the buffer in some cycle D. The buffer
 keeps matching loads and stores presented up to and including cycle D+2, and
-``mq_id`` may show it again from cycle D+4 on. The LSU sets its tag at cycle D, so a load or store that
-saw the old tag still finds the line.
+``mq_id`` may show it again from cycle D+4 on. The LSU sets its tag at cycle
+D, so a load or store that saw the old tag still finds the line, provided that
+the LSU looks a request's tag up at most two cycles before presenting it.
 
 Castouts and evictions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -426,7 +427,8 @@ buffer that matches its line from matching loads and stores presented from
 cycle t+1 on. A castout buffer is not affected. A fill buffer whose install
 has not been issued is cancelled and never installed. A dropped buffer that is
 still awaiting beats stays allocated until they arrive, discards them without
-an error, reports done (see `Completion`_), and is then free. A drop that
+an error, and reports done (see `Completion`_). Like every buffer, it can be
+allocated again from the fourth cycle after its done. A drop that
 matches no buffer does nothing.
 
 Order of requests
@@ -451,8 +453,8 @@ Wherever requests meet on one line, row, buffer or port, the outcome is:
    * - fill beat and store merge, same byte, same edge
      - the store's byte is kept
    * - install and loads of its line
-     - loads presented up to D+2 match the buffer; loads from D+1 on, which
-       carry the hit, read the array, which already holds the line
+     - loads presented up to D+2 are served from the buffer; loads from D+3
+       on read the array, which already holds the line
    * - install and a store accepted up to D+2 with the line's address
      - the store writes the buffer and, once the install is issued, the array
        too, so neither copy misses it
@@ -541,7 +543,15 @@ The block relies on these rules. The testbench keeps them, and the block flags
 the ones marked with the error it sets.
 
 * A load or store that carries a hit bit carries the way that holds the line,
-  and the LSU sets a line's tag only after its install's ``mq_done``.
+  looked up at most two cycles before the request is presented. The LSU sets
+  a line's tag only on its install's ``mq_done``, and never for a line that it
+  dropped while the buffer was allocated.
+* Before any request that replaces a valid line of a way, clean or dirty, the
+  LSU clears that line's tag.
+* The LSU sends no request into a set and way that still has a fill buffer
+  allocated or a castout that has not reported done.
+* The LSU streams only lines whose tags it does not hold, and casts out no
+  line before the third cycle after the done of its own install.
 * The LSU does not allocate a line that a fill buffer or an unfinished
   castout holds (``alloc_conflict``), and does not send ``mq_stream`` with
   ``mq_castout`` (``stream_castout``).
