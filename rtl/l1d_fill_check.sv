@@ -23,8 +23,6 @@ module l1d_fill_check
   output logic                                   fill_drop
 );
 
-  localparam int NUM_IDS = 2 ** ID_WIDTH;
-
   logic in_reset;
 
   always_ff @(posedge clk) begin
@@ -32,32 +30,42 @@ module l1d_fill_check
   end
 
   // BEAT REGISTER
-  logic                valid_q;
-  logic [ID_WIDTH-1:0] id_q;
-  logic                beat_q;
+  // The ID is registered decoded, so that fill_write, which every slice
+  // waits for, is one AND-OR of the buffer state. An ID above the last
+  // buffer selects none and reads as not awaited.
+  logic                   valid_q;
+  logic [NUM_BUFFERS-1:0] target_q;  // one-hot buffer of the beat
+  logic                   beat_q;
 
   always_ff @(posedge clk) begin
     valid_q <= fill_valid && !in_reset;
-    id_q <= fill_id;
     beat_q <= fill_beat;
   end
 
+  for (genvar e = 0; e < NUM_BUFFERS; e++) begin : g_target
+    always_ff @(posedge clk) begin
+      target_q[e] <= (fill_id == ID_WIDTH'(e));
+    end
+  end
+
   // CHECK
-  // IDs above the last buffer read as not awaited.
-  logic [NUM_IDS-1:0][1:0] await_all;
-  logic [NUM_IDS-1:0]      dropped_all;
-  logic                    expected;
+  logic [NUM_BUFFERS-1:0] await_beat;
+  logic                   expected;
+  logic                   dropped;
 
-  assign await_all = (2 * NUM_IDS)'(buffer_await);
-  assign dropped_all = NUM_IDS'(buffer_dropped);
-  assign expected = await_all[id_q][beat_q];
+  for (genvar e = 0; e < NUM_BUFFERS; e++) begin : g_await
+    assign await_beat[e] = beat_q ? buffer_await[e][1] : buffer_await[e][0];
+  end
 
-  assign fill_write = valid_q && expected && !dropped_all[id_q];
+  assign expected = |(target_q & await_beat);
+  assign dropped = |(target_q & buffer_dropped);
+
+  assign fill_write = valid_q && expected && !dropped;
   assign fill_drop = valid_q && !expected;
 
   for (genvar e = 0; e < NUM_BUFFERS; e++) begin : g_arrived
-    assign beat_arrived[e][0] = valid_q && expected && (id_q == ID_WIDTH'(e)) && !beat_q;
-    assign beat_arrived[e][1] = valid_q && expected && (id_q == ID_WIDTH'(e)) && beat_q;
+    assign beat_arrived[e][0] = valid_q && expected && target_q[e] && !beat_q;
+    assign beat_arrived[e][1] = valid_q && expected && target_q[e] && beat_q;
   end
 
   // CREDITS

@@ -61,8 +61,12 @@ module l1d_load_request
   logic [3:0]   way_next_q;
   logic [39:12] ppn_next_q;
 
+  logic valid_next;
+
+  assign valid_next = ld_valid && enable && !in_reset;
+
   always_ff @(posedge clk) begin
-    valid_q <= ld_valid && enable && !in_reset;
+    valid_q <= valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -143,12 +147,20 @@ module l1d_load_request
   end
 
   // MEMORIES READ
+  // Decoded from the load port and registered beside the request, because
+  // the victim read that is chosen from it goes out to every slice in the
+  // same cycle.
+  logic                    crossing_next;
   logic [NUM_MEMORIES-1:0] memories_a;
   logic [NUM_MEMORIES-1:0] memories_b;
 
-  assign memories_a = memory_select(addr_q[6], way_q[3:2]) & {NUM_MEMORIES{valid_q && hit_q}};
-  assign memories_b = memory_select(!addr_q[6], way_next_q[3:2]) & {NUM_MEMORIES{valid_q && crossing && hit_next_q}};
-  assign memories = memories_a | memories_b;
+  assign crossing_next = (7'(ld_addr[5:0]) + 7'(ld_size)) > 7'd63;
+  assign memories_a = memory_select(ld_addr[6], ld_way[3:2]) & {NUM_MEMORIES{valid_next && ld_hit}};
+  assign memories_b = memory_select(!ld_addr[6], ld_way_next[3:2]) & {NUM_MEMORIES{valid_next && crossing_next && ld_hit_next}};
+
+  always_ff @(posedge clk) begin
+    memories <= memories_a | memories_b;
+  end
 
   // PIPELINE TO THE ALIGNER
   logic       valid_q2;
