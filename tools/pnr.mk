@@ -6,7 +6,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 ORFS_MAKE = taskset -c $(CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
-.PHONY: place-slice place-top slice-views check-floorplan check-floorplan-case pictures
+.PHONY: place-slice place-top slice-views check-floorplan check-floorplan-slice check-floorplan-case pictures
 
 # The synthesized netlist and the SDC stand in for the flow's own synthesis:
 # make gets both results as old (-o), and a new netlist removes 1_synth.odb so
@@ -33,7 +33,7 @@ $$($(1)_RESULTS)/floorplan.inputs: $$($(1)_CONFIG) flow/pin_groups.tcl flow/scan
 	rm -f $$(@D)/2_1_floorplan.odb
 	touch $$@
 
-$$($(1)_RESULTS)/place.inputs: flow/scan_stitch.tcl flow/strips_hard.tcl flow/strips_soft.tcl
+$$($(1)_RESULTS)/place.inputs: flow/scan_stitch.tcl flow/strips_hard.tcl flow/strips_soft.tcl flow/place_repair.tcl
 	mkdir -p $$(@D)
 	rm -f $$(@D)/3_3_place_gp.odb
 	touch $$@
@@ -74,10 +74,28 @@ check-floorplan: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l
 	python3 flow/checks/check_floorplan.py flow/checks/gairdner_l1d.toml \
 	  $(gairdner_l1d_WORK)/gairdner_l1d.def --lef $(l1d_slice_WORK)/l1d_slice.lef
 
-# The bad case must be rejected.
+check-floorplan-slice: $(l1d_slice_WORK)/l1d_slice.def
+	python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml $(l1d_slice_WORK)/l1d_slice.def
+
+# The netlist of the placed slice, with its scan chains, for the equivalence check.
+$(l1d_slice_WORK)/placed.v: $(l1d_slice_RESULTS)/3_place.odb flow/write_netlist.tcl
+	NETLIST_INPUT=$< NETLIST_OUTPUT=$@ taskset -c $(CORES) $(LAYPNR) -exit flow/write_netlist.tcl
+
+# PLACED SLICE
+.PHONY: eqcheck-placed-slice early-placed-slice
+eqcheck-placed-slice: $(l1d_slice_WORK)/placed.v
+	$(PINNED) tools/eqcheck/check.sh l1d_slice $(BUILD) $(THREADS) $(NUM_FILL_BUFFERS) $(l1d_slice_WORK)/placed.v \
+	    > $(BUILD)/l1d_slice/eqcheck_placed.log 2>&1 || { tail -20 $(BUILD)/l1d_slice/eqcheck_placed.log; exit 1; }
+	@grep Verdict $(BUILD)/l1d_slice/eqcheck_placed.log
+
+early-placed-slice: $(l1d_slice_WORK)/l1d_slice.def
+	$(PINNED) signoff run signoff/l1d_slice.toml -j $(THREADS) --early $(l1d_slice_WORK)/l1d_slice.def
+
+# The bad case must be rejected on exactly its seven planted faults, not on a crash.
 check-floorplan-case:
 	! python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml \
-	  tests/cases/floorplan_bad/l1d_slice.def
+	  tests/cases/floorplan_bad/l1d_slice.def > $(BUILD)/floorplan_case.log
+	grep -qx 'l1d_slice: FAIL, 7 checks' $(BUILD)/floorplan_case.log
 
 # PICTURES
 # Drawn by OpenROAD's viewer from the DEF, since laypnr draws none, and cut to
