@@ -5,6 +5,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 # scan_en stays free here, so that the layout also repairs hold on the shift paths.
+# Its setup is not timed at this period, because scan_en is static in functional
+# operation. The shift mode times it against the 10 ns shift clock.
+set_false_path -setup -from [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -28,7 +28,10 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # North pins, registered at the slice edge
-set_input_delay {*}$outside -max 750 [get_ports {rst_n slice_id* req_* hit_* st_* inst_* vic_* alloc_* evr_id*}]
+set_input_delay {*}$outside -max 750 [get_ports {rst_n slice_id* req_* hit_* st_valid st_half st_bank st_set* st_mask* st_data* alloc_* evr_id*}]
+
+# Store routing, installs and victim reads, decided late in the top's cycle
+set_input_delay {*}$outside -max 950 [get_ports {st_array st_way* st_buffer* inst_* vic_*}]
 
 # Beat acceptance, combinational from the top
 set_input_delay {*}$outside -max 700 [get_ports fill_write]

@@ -4,9 +4,9 @@ GAIRDNER-L1D port budgets
 Every path that crosses a slice edge is shared between two timing runs. The
 top times its part against the slice's Liberty view, and the slice times its
 part against the port delays in ``constraints/l1d_slice.*.sdc``. These notes
-derive those port delays from the top's own budgets and from the wire lengths
-of the floorplan in the plan, so that each level keeps room to close alone and
-flat timing across both still holds.
+derive those port delays from the top's own logic and from the wire lengths
+of the floorplan, so that each level keeps room to close alone and flat
+timing across both still holds.
 
 Basis
 -----
@@ -37,20 +37,27 @@ derate. M6 is faster (about 0.35 ps/um) and is not counted on.
 Distances
 ---------
 
-The floorplan makes the strip 842 x 168 um. The eight slices, 72 x 109 um
-each, stand in one row at a pitch of 81.6 um, with a north band of 46 um, a
-south band of 13 um and end zones of 100 um. The lengths below run from the
-sources of each group of pins to the farthest slice pin that they reach.
+The strip is 942.3 x 188.46 um. The eight slices, 71.66 x 109.08 um each,
+stand in one row at a pitch of 73.68 um, which leaves channels of 2.02 um,
+with a north band of 65.07 um, a south band of 12.15 um and end zones of
+about 176 um. Both ends of the row lie 294 um from the centre of the strip.
+The lengths below run from the sources of each group of pins to the farthest
+slice pin that they reach, with the logic of the north band taken at its
+middle, 33 um above the slices.
 
 =============================================================  ========  =========
 Wire                                                           Length    Delay
 =============================================================  ========  =========
-Centre of the north band to the farthest slice's north pins    345 um    175 ps
-West end zone to the farthest slice's north pins               700 um    350 ps
-Centre of the south edge to the farthest slice's south pins    330 um    165 ps
-Fill or eviction lane pins to either slice of their pair       80 um     40 ps
+Centre of the north band to the farthest slice's north pins    330 um    165 ps
+West end zone to the farthest slice's north pins               795 um    400 ps
+Middle of the south edge to the farthest slice's fill pins     310 um    155 ps
+Fill or eviction lane pins to either slice of their pair       90 um     45 ps
 Slice scan pins to the top's scan ports beneath them           15 um     10 ps
 =============================================================  ========  =========
+
+The fill pins of a slice lie between its west strip and its centre, and the
+top's fill ports within 20 um of the middle of the south edge, so the longest
+fill wire runs to slice 0.
 
 Slice budgets
 -------------
@@ -68,35 +75,42 @@ the top's wires.
      - Delay
      - Top's part (estimate)
      - Slice's part (estimate)
-   * - ``req_*``, ``hit_*``, ``st_*``, ``inst_*``, ``vic_*``,
-       ``alloc_*``, ``evr_id``, ``slice_id``, ``rst_n`` (in)
+   * - ``req_*``, ``hit_*``, ``st_valid``, ``st_half``, ``st_bank``,
+       ``st_set``, ``st_mask``, ``st_data``, ``alloc_*``, ``evr_id``,
+       ``slice_id``, ``rst_n`` (in)
      - 750 ps
-     - 385 ps (register 90, set of line B, enables or hit ID encoding 120,
-       broadcast 175), so 365 ps spare. The reset comes from the west end
-       zone in 440 ps.
+     - 375 ps (register 90, set of line B or hit ID encoding 120, broadcast
+       165), so 375 ps spare. The reset comes from the west end zone in
+       490 ps.
      - 391 ps, of which an input buffer and the boundary register's setup
        take about 50 ps
+   * - ``st_array``, ``st_way``, ``st_buffer``, ``st_buffer_id``,
+       ``inst_*``, ``vic_*`` (in)
+     - 950 ps
+     - 875 ps (register 90, logic up to 620, broadcast 165), so 75 ps spare
+     - 191 ps, of which an input buffer and the boundary register's setup
+       take up to about 115 ps
    * - ``fill_write`` (in)
      - 700 ps
-     - 425 ps (``fill_id`` register 90, buffer state lookup by ID 120, beat
-       check 40, broadcast 175), so 275 ps spare
+     - 495 ps (decoded ``fill_id`` register 90, choice of the await and drop
+       bits by ID and beat 240, broadcast 165), so 205 ps spare
      - 441 ps, of which the entry decode, the fan-out to 24 entries and the
        setup of the clock gate or data register take about 250 ps
    * - ``fill_id``, ``fill_beat``, ``fill_data`` (in)
      - 850 ps
-     - 725 ps (the L2's 530 ps at the top's ports, port buffer 30, wire to
-       the farthest slice 165), so 125 ps spare
+     - 715 ps (the L2's 530 ps at the top's ports, port buffer 30, wire to
+       the farthest slice 155), so 135 ps spare
      - 291 ps, of which the fill register at the south pins takes about
        50 ps
    * - ``col_data``, ``col_valid`` (out)
      - 900 ps
-     - 360 ps (rotation into the port's frame 80, size mask 25, OR merge 60,
-       wire to the centre 175, setup 20), so 540 ps spare
+     - 350 ps (rotation into the port's frame 80, size mask 25, OR merge 60,
+       wire to the centre 165, setup 20), so 550 ps spare
      - 241 ps, of which the column register and its path to the north edge
        take about 130 ps
    * - ``ev_data`` (out)
      - 450 ps
-     - 90 ps (pair multiplexer 30, lane wire 40, setup 20), so 360 ps spare
+     - 95 ps (pair multiplexer 30, lane wire 45, setup 20), so 355 ps spare
      - 691 ps, of which the ``evr_id`` register, the ID decode, the select
        of 8 line buffers and the path to the south edge take about 300 ps
    * - ``scan_in``, ``scan_en`` (in), ``scan_out`` (out)
@@ -106,11 +120,30 @@ the top's wires.
      - 391 ps, of which a chain's last register and the wire to the south
        edge take about 140 ps
 
+The store routing, install and victim read pins carry what the top decides
+in the same cycle from its buffer table: the match of the store's line
+against 16 fill buffers and the way or buffer that it picks (540 ps of logic
+on the placed top), the install choice with the veto of a store to its
+memory (620 ps), and the victim choice against the memories that the loads
+of the slot need (560 ps). An encoding of 120 ps does not cover that. The
+slice registers these pins at its edge and needs at most 115 ps behind them,
+so we move the top's share of the cycle to 950 ps for them and keep 750 ps
+for the pins that come from a register or a small decode.
+
 The column data gets the largest share at the top because its 1,536 bits
 run the length of the north band, the most crowded wiring of the block,
 and detours there are likely. The fill pins have little spare time at
 the top. Their ports must sit near the middle of the south edge, or the
-lane pairs' own pins, for the 165 ps of wire to hold.
+lane pairs' own pins, for the 155 ps of wire to hold.
+
+On the placed top, with ideal clocks, the worst arrivals at the slice pins
+are 681 ps on the 750 ps group, 612 ps on ``fill_write``, 929 to 959 ps on
+the store routing, install and victim read pins, and 938 ps on the fill
+pins. The last two pass their budgets by 9 and 88 ps. The repair after
+placement stops once a path meets the slice's view, which asks for 60 to
+120 ps behind all of these pins, so it leaves the wires of these broadcasts
+and of the fill ports slower than the estimate. Should the slice come to use
+its whole budget, the top's repair must drive those wires harder.
 
 The hold padding on the SRAM inputs (up to about 175 ps at SS) lies on paths
 from the slice's boundary registers to its memories, inside the slice. No

@@ -49,6 +49,11 @@ name = ["ev_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.450]
 
+[[timing.port]]
+name = ["st_array", "st_way*", "st_buffer*", "inst_*", "vic_*"]
+modes = ["func"]
+input_ns = [0.0, 0.950]
+
 # north pins, reset and scan
 [[timing.port]]
 name = ["*"]
