@@ -45,7 +45,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=split",
+      "+test=fillbuf",
+      "+test=install",
+      "+test=stream",
+      "+test=reset",
+      "+test=regs",
+      "+test=allbusy",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,7 +46,18 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=split",
+      "+test=fillbuf",
+      "+test=install",
+      "+test=stream",
+      "+test=reset",
+      "+test=regs",
+      "+test=allbusy",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
