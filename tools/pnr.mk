@@ -8,6 +8,10 @@ ORFS_MAKE = taskset -c $(CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 .PHONY: place-slice place-top slice-views check-floorplan check-floorplan-slice check-floorplan-case pictures
 
+# Scripts that run on a placed design are no input of placement.
+PLACE_SCRIPTS = $(filter-out $(addprefix flow/,global_route.tcl slice_hold.tcl slice_views.tcl picture.tcl \
+  write_def.tcl write_netlist.tcl),$(wildcard flow/*.tcl))
+
 # The synthesized netlist and the SDC stand in for the flow's own synthesis:
 # make gets both results as old (-o), and a new netlist removes 1_synth.odb so
 # that every stage after it is made again.
@@ -41,7 +45,7 @@ $$($(1)_RESULTS)/place.inputs: flow/scan_stitch.tcl flow/strips_hard.tcl flow/st
 # The flow itself restarts from the stage whose own inputs (pins, macros, grid)
 # changed, once any script is newer than the result.
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/floorplan.inputs \
-    $$($(1)_RESULTS)/place.inputs $(wildcard flow/*.tcl) $(2)
+    $$($(1)_RESULTS)/place.inputs $(PLACE_SCRIPTS) $(2)
 	$$($(1)_ORFS) place
 
 # The open tools read layouts as DEF.
@@ -67,6 +71,28 @@ $(l1d_slice_WORK)/l1d_slice.lef: $(l1d_slice_RESULTS)/3_place.odb flow/slice_vie
 	  CORNER=TC VIEW=$(l1d_slice_WORK)/l1d_slice_typical.lib > /dev/null
 	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_fast \
 	  CORNER=BC VIEW=$(l1d_slice_WORK)/l1d_slice_fast.lib > /dev/null
+
+# TRIAL GLOBAL ROUTE OF THE TOP
+# The placed top is routed with the routing stage's own layers, adjustments
+# and arguments. Any overflow fails, and the log names the congested edges.
+.PHONY: global-route-top hold-slice
+GRT_LOG = $(gairdner_l1d_WORK)/logs/asap7/gairdner_l1d/base/global_route_check.log
+
+global-route-top: $(gairdner_l1d_RESULTS)/3_place.odb flow/global_route.tcl
+	$(gairdner_l1d_ORFS) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=global_route_check \
+	  > /dev/null || { grep -A12 'Final congestion report' $(GRT_LOG); grep -E 'GRT-9011|overflow:' $(GRT_LOG); exit 1; }
+	@grep -A12 'Final congestion report' $(GRT_LOG)
+	@grep -E 'GRT-9011|overflow:' $(GRT_LOG)
+
+# HOLD TRIAL OF THE PLACED SLICE
+# Hold repair at the fast corner on a copy of the placed slice, which counts
+# the buffers on the memory inputs and what they leave of the strips.
+HOLD_LOG = $(l1d_slice_WORK)/logs/asap7/l1d_slice/base/hold_trial.log
+
+hold-slice: $(l1d_slice_RESULTS)/3_place.odb flow/slice_hold.tcl
+	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_hold.tcl) RUN_LOG_NAME_STEM=hold_trial \
+	  HOLD_TRIAL_ODB=$(l1d_slice_WORK)/hold_trial.odb > /dev/null || { tail -20 $(HOLD_LOG); exit 1; }
+	@grep '^Hold trial' $(HOLD_LOG)
 
 # CHECKS
 check-floorplan: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l1d.def
