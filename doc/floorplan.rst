@@ -2,18 +2,18 @@ GAIRDNER-L1D floorplan
 ======================
 
 GAIRDNER-L1D is laid out as a strip of 942.3 x 188.46 um. The eight slices
-stand in one row across the middle, in the order 0, 4, 1, 5, 2, 6, 3, 7 from
+stand in one row across the middle, in the order 0, 4, 2, 6, 1, 5, 3, 7 from
 west to east, so that the two slices of each 8-byte lane (``j`` and ``j+4``)
-sit side by side. The top's own logic fills a north band between the slices
-and the LSU's pins, and a thin south band holds the fill and eviction lanes
-over the L2's pins. The two end zones beyond the slices are mostly empty. The
+sit side by side and the four even columns lie west of the centre. The top's
+own logic fills a north band between the slices and the LSU's pins, and a
+thin south band holds the fill and eviction lanes over the L2's pins. The two end zones beyond the slices are mostly empty. The
 west one takes the register port, the reset and the clock entry.
 
 Each slice is a block of 71.658 x 109.08 um with its six memories in two
-columns against its west and east edges and its logic between them. All
-figures below are from the synthesized netlists with ``NUM_FILL_BUFFERS`` at
-16, unless a line says otherwise. The outlines are fixed, and hold the whole
-legal range of 12 to 20 buffers.
+columns against its west and east edges and its logic between them. Each
+figure below names the run that made it (see the run table in ``runs/``), and
+is for 16 fill buffers unless a line says otherwise. The outlines hold the
+whole legal range of 12 to 20 buffers.
 
 .. image:: images/gairdner_l1d.png
    :width: 100%
@@ -40,7 +40,7 @@ Outline
 ~~~~~~~
 
 We size the core for 52% utilization at the start of placement, with the
-memories counted:
+memories counted, from the netlist of run S1:
 
 =======================================  ============
 Item                                     Area (um2)
@@ -61,8 +61,10 @@ for the registers and buffers behind the north pins, 396 rows in all
 rounded up to 1,287 sites (69.498 um). A margin of 1.08 um on every side
 gives the die of 71.658 x 109.08 um.
 
-With 20 fill buffers the netlist has 2,267 um2 of cells and 2,692 flops, and
-starts at 55.8%. With 12 it starts at 48.7%.
+With 20 fill buffers the netlist has 2,267 um2 of cells and 2,692 flops (S3),
+and starts at 55.8%. With 12 it starts at 48.7% (S2). Once placed, the cells,
+taps and memories fill 51.0%, 54.6% and 58.3% of the core with 12, 16 and 20
+buffers (P13, P4, P8).
 
 Halos and hold buffer strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,10 +74,27 @@ Halos and hold buffer strips
 * A strip of 4 um along each column's pin edge, beyond the halo, is kept free
   of logic for the hold buffers on the memory inputs. Each memory has 144
   inputs (two 7-bit rows, 64 data, 64 mask and two enables), so a column has
-  432. About five buffers an input are needed for the 50 ps of hold that the
-  memories ask for at every corner. Five BUFx2 (0.073 um2 each) per input
-  take 157 um2, 39% of the strip's 403 um2, which leaves room for the wires
-  that cross it.
+  432. The strips were sized for five BUFx2 an input, as if every input came
+  straight from a flop, against the 50 ps of hold that the memories ask for.
+
+Each memory input is in fact reached through at least one gate. With ideal
+clocks, hold repair at the fast corner adds no cell on the memory inputs,
+whose worst hold slack is +9.9 ps (run H1). A margin for the skew of the
+clock tree still to come changes that little:
+
+======  ===============================  ==================  ===================
+Margin  Cells before the memory inputs   Cells in all        Run
+======  ===============================  ==================  ===================
+0       0                                59 (4.3 um2)        H1
+25 ps   34 (2.5 um2)                     1,889 (138 um2)     H2
+50 ps   398 (29 um2)                     9,700 (707 um2)     H4
+======  ===============================  ==================  ===================
+
+The two strips offer 814 um2, so the memories' padding fits with room to
+spare. Most of the padding lands on the scan shift paths and short register
+paths among the logic, and at the larger margin it would cost a third of the
+slice's cell area. The strips stay 4 um wide until hold has been repaired
+behind the clock tree.
 
 The strips are soft placement blockages. The global placer keeps clear of
 them, but the legalizer does not see soft blockages, so during detailed
@@ -137,6 +156,13 @@ The top
 Slice row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The order of the slices serves two needs. The store, fill and eviction lanes
+go to slices ``j`` and ``j+4``, which have the same parity and so sit side by
+side. Each aligner merges the four even columns and the four odd ones before
+its rotate, and with all even columns west of the centre and all odd ones east
+of it, each merge lies in its own half. Only the merged 64 bits of each port
+then cross to the rotate from either side, instead of every column's data.
+
 The slices stand at a pitch of 73.68 um, which is 1,535 pitches of the M5
 tracks. Every slice then starts on a multiple of 0.048 um, and its pins fall
 on the top's M5 tracks. The channels between the slices are 2.022 um wide:
@@ -170,35 +196,64 @@ Sum    56.7
 Used   42.5          less the router's 25% layer adjustment
 =====  ============  ===============================================
 
-The north band's worst cut is at the strip centre. The first estimate
-allowed for about 390 load-data wires and 200 broadcast wires there. The placed top shows far
-more, because the top's own logic (buffer table, load requests, store routing
-and scheduling) gathers around the centre and its internal nets cross the cut
-too:
+Where an M5 strap of the top crosses a band, the via stacks down to the rails
+take an M4 track at every rail, so the band offers somewhat less along those
+gcell columns.
 
-=======================================  =======
-Nets across the strip centre             Count
-=======================================  =======
-Top logic alone                          1,803
-To slice pins                            216
-To ports                                 12
-Total                                    2,031
-=======================================  =======
+The north band's worst cut is at the strip centre. The load columns, the
+request broadcasts and the nets of the top's own logic (buffer table, load
+requests, store routing and scheduling), which gathers around the centre, all
+cross it:
 
-A band of 45 um offers 1,913 tracks, fewer than the nets that cross it, and a
-trial placement at 45 um overflowed global routing by about 22,000 tracks.
-We make the north band 65.07 um (241 rows) of core, which offers 2,766
-tracks. The cut then runs at 73% with 16 fill buffers and at 77% with 20
-(2,126 nets). The north band reaches 66.15 um from the slices to the die
-edge. At slice 0's east edge the band carries 522 nets.
+=======================================  ========  ========  ========
+Nets across the strip centre             12 (P28)  16 (P29)  20 (P27)
+=======================================  ========  ========  ========
+Top logic alone                          1,238     1,310     1,498
+To slice pins                            97        70        83
+To ports                                 17        19        24
+Total                                    1,352     1,399     1,605
+=======================================  ========  ========  ========
+
+The north band is 65.07 um (241 rows) of core and offers 2,766 tracks, so the
+cut runs at 49%, 51% and 58%. The band reaches 66.15 um from the slices to
+the die edge. At slice 0's east edge it carries 517, 524 and 523 nets, most of
+them to the slices' pins.
 
 The south band carries the fill data to each pair of slices, the eviction
 data back from them and the slices' scan ports, all of which run straight
 north and south, and a few lane wires between the two slices of a pair. Its
-worst cut, at slice 0's east edge, has 147 nets. The band is 12.15 um
-(45 rows) of core, with 516 tracks, so that cut runs at 28% and leaves room
-for the fill port buffers and eviction registers placed there. The check of
-the layout holds both bands to 85% of their tracks.
+worst cut, at slice 0's east edge, has 153 to 158 nets (P28 to P27). The band
+is 12.15 um (45 rows) of core, with 516 tracks, so that cut runs at 31% and
+leaves room for the fill port buffers and eviction registers placed there.
+The check of the layout holds both bands to 85% of their tracks.
+
+Global route of the north band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cut does not limit the band. Global routing runs short in the lowest
+rows of the band near the centre, where the broadcasts, the store lanes and
+the load columns run flat along the slices' north edges between pins and
+repeaters, and where the buffer table's lowest cells add their own wiring. The
+overflow shows first on the gcell columns of the M5 straps. Two measures keep
+it small:
+
+* the slice order above, which keeps the load columns of each half out of the
+  other half;
+* a soft blockage that keeps the global placer's logic out of the lowest
+  13.5 um (50 rows) of the north band over 300 um about the centre.
+
+========================================  ========  ========  ========
+Overflow of the trial global route        12        16        20
+========================================  ========  ========  ========
+Old order, no blockage                    --        697 (P5)  960 (P9)
+New order, no blockage                    46 (P14)  61 (P7)   141 (P10)
+New order and blockage                    18 (P28)  16 (P29)  15 (P27)
+========================================  ========  ========  ========
+
+The figures are tracks. What is left is one track over on each edge, mostly
+on the M5 strap columns at the middles of the two inner lane pairs. It lies
+within the router's 25% reserve, but the plan asks for none, so
+``make global-route-top`` still fails at every size.
 
 Strip size
 ~~~~~~~~~~
@@ -208,7 +263,8 @@ margins, 1.08 + 12.15 + 109.08 + 65.07 + 1.08 = 188.46 um. The strip keeps
 its aspect of 5:1, so the width is 942.3 um
 (17,410 sites of core). The row of slices is centred and starts at
 177.456 um, so each end zone is about 176 um wide. The top's cells, taps and
-slices fill 38% of the core after placement.
+slices fill 37.9%, 38.1% and 38.4% of the core after placement with 12, 16 and
+20 buffers (P28, P29, P27).
 
 Pins
 ~~~~
@@ -345,14 +401,16 @@ order of its ports. Each stripe is walked in columns about 10 um wide, north
 and south in turn, an even number of them, so a chain ends near where it
 starts. A buffer drives each ``scan_out`` port.
 
-==============================  ============  ============  =============
-Level                           Flops (16)    Chains        Flops a chain
-==============================  ============  ============  =============
-Slice                           2,404         8             300 to 301
-Slice, 20 fill buffers          2,692         8             336 to 337
-Top (ports 64 to 75)            3,413         12            284 to 285
-Top, 20 fill buffers            3,653         12            304 to 305
-==============================  ============  ============  =============
+=====================  =======  ======  ======  =============  =====
+Level                  Buffers  Flops   Chains  Flops a chain  Run
+=====================  =======  ======  ======  =============  =====
+Slice                  12       2,116   8       264 to 265     P13
+Slice                  16       2,404   8       300 to 301     P4
+Slice                  20       2,692   8       336 to 337     P8
+Top (ports 64 to 75)   12       3,206   12      267 to 268     P28
+Top (ports 64 to 75)   16       3,450   12      287 to 288     P29
+Top (ports 64 to 75)   20       3,694   12      307 to 308     P27
+=====================  =======  ======  ======  =============  =====
 
 At 400 flops a chain, the slice can take 3,200 flops and the top 4,800.
 
@@ -362,36 +420,38 @@ Global placement
 Both levels place timing-driven and routability-driven.
 
 * The slice places at a target density of 0.60. Its cells, after the
-  placer's virtual repair, need 49% of the free rows, so 0.60 packs them
+  placer's virtual repair, need 50% of the free rows (P4), so 0.60 packs them
   somewhat without leaving the strips and halos short of room.
-* The top places at 0.85. Its own cells fill only 6% of its free rows, so the
-  density decides how tightly the logic gathers. At 0.60 the logic spread
-  over more than 300 um of the north band and the worst setup slack lost
-  several hundred ps on the wires of the buffer table.
+* The top places at 0.85. Its own cells fill under 4% of its free rows (P29),
+  so the density decides how tightly the logic gathers. Trials at 0.70 and
+  0.50 changed the worst setup slack by less than 60 ps either way and did not
+  clear the overflow of global routing, so the top keeps 0.85.
 
 Placed figures
 --------------
 
 The figures are at SS with ideal clocks and placement estimates of the wires,
-after detailed placement.
+after detailed placement, in functional mode (``scan_en`` held low). The
+overflow is that of ``make global-route-top`` and the same script on the
+slice.
 
-=================================================  ============  ============
-Figure                                             Slice         Top
-=================================================  ============  ============
-Utilization                                        54.3%         38.3%
-Worst setup slack                                  +76.9 ps      -589.7 ps
-Worst setup slack, ``scan_en`` held low            +76.9 ps      -282.9 ps
-Global route overflow (tracks)                     2             392
-Share of the die above global route capacity       0.4%          0.1%
-=================================================  ============  ============
+=======================================  ==========  ==========  ==========  ==========
+Figure                                   Slice, 16   Top, 12     Top, 16     Top, 20
+=======================================  ==========  ==========  ==========  ==========
+Run                                      P4          P28         P29         P27
+Utilization                              54.6%       37.9%       38.1%       38.4%
+Worst setup slack                        +89.7 ps    +109.1 ps   +124.4 ps   +127.9 ps
+Worst hold slack                         -9.0 ps     +2.8 ps     +2.0 ps     +3.6 ps
+Global route overflow (tracks)           2           18          16          15
+=======================================  ==========  ==========  ==========  ==========
 
-The slice's worst path runs from a request register through load port 2's
-read-port choice. The top's worst paths are the broadcasts from the north
-band's logic to the end slices (``vic_*``, ``st_way``, ``fill_write``), and
-with ``scan_en`` free, the scan enable's way from the west edge to the
-slices. The flow's timing repair after placement brings the top to -41 ps
-with ``scan_en`` held low. The slice's tightest routing lies just east of
-bank 0's strip, where the memory pins' wires fan out.
+The slice's worst path ends at the data register of buffer entry 11. The
+top's worst path at 16 buffers is the register port's read data, and the next
+ones are broadcasts to slice 7 (``inst_way`` at +131.0 ps). With the flow's
+SDC, which leaves ``scan_en`` free but does not time its setup, the top gives
+the same +124.4 ps. The slice's two overflowing edges lie just east of bank
+0's strip, where the memory pins' wires fan out, and at the middle of the
+slice.
 
 .. image:: images/l1d_slice.png
    :width: 50%
@@ -419,3 +479,14 @@ it to the targets of its level (``flow/checks/*.toml``):
 ``make check-floorplan-case`` runs it on ``tests/cases/floorplan_bad``, a
 slice with a memory turned the wrong way, a pin on the wrong edge, logic in a
 strip with no blockage and one chain of eight, which it must reject.
+
+Two more targets check the placed layouts:
+
+* ``make global-route-top`` routes the placed top as the routing stage will,
+  with its layers, adjustments and arguments, and fails on any overflow in the
+  router's congestion report, which it names.
+* ``make hold-slice`` repairs hold at the fast corner on a copy of the placed
+  slice, with the platform's hold buffer, and prints the cells added (in all,
+  in the memory inputs' fan-in and in the strips), the worst hold slack before
+  and after, and the setup slack at the memories' read address at SS.
+  ``HOLD_SLACK_MARGIN`` adds a hold margin in ps.

@@ -30,6 +30,39 @@ P3     working tree   gairdner_l1d    16           placement    +102.3     0    
 P4     working tree   l1d_slice       16           placement    +89.7      0         -9.0     1         --     2,336       15,887  placement_timing.rst
 P5     working tree   gairdner_l1d    16           placement    +99.2      0         +2.7     475       --     4,071       31,051  placement_timing.rst
 P6     working tree   gairdner_l1d    16           placement    +124.6     0         +1.7     272       --     4,287       31,330  placement_timing.rst
+P7     working tree   gairdner_l1d    16           placement    +140.3     0         +4.7     61        --     3,961       29,997  band_routing.rst
+S6     working tree   l1d_slice       20           synthesis    +0.9       0         --       --        --     2,266       16,265  band_routing.rst
+S6     working tree   gairdner_l1d    20           synthesis    +0.5       0         --       --        --     3,345       25,490  band_routing.rst
+P8     working tree   l1d_slice       20           placement    +83.9      0         -10.7    1         --     2,611       17,890  band_routing.rst
+P9     working tree   gairdner_l1d    20           placement    +133.6     0         +2.8     960       --     4,811       34,260  band_routing.rst
+P10    working tree   gairdner_l1d    20           placement    +118.1     0         +4.9     141       --     4,328       32,500  band_routing.rst
+P11    working tree   gairdner_l1d    20           placement    +116.2     0         +4.2     64        --     4,320       32,594  band_routing.rst
+P12    working tree   gairdner_l1d    20           placement    +127.9     0         +3.6     15        --     4,426       33,132  band_routing.rst
+S7     working tree   l1d_slice       12           synthesis    +1.1       0         --       --        --     1,780       12,393  band_routing.rst
+S7     working tree   gairdner_l1d    12           synthesis    +3.5       0         --       --        --     2,679       20,246  band_routing.rst
+P13    working tree   l1d_slice       12           placement    +63.5      0         -7.0     2         --     2,067       13,822  band_routing.rst
+P14    working tree   gairdner_l1d    12           placement    +103.4     0         +4.1     46        --     3,573       26,937  band_routing.rst
+P15    working tree   gairdner_l1d    20           placement    +112.1     0         +3.0     65        --     4,487       32,576  band_routing.rst
+P16    working tree   gairdner_l1d    20           placement    +89.4      0         +3.4     15        --     4,388       32,979  band_routing.rst
+P17    working tree   gairdner_l1d    20           placement    +108.6     0         +2.8     47        --     4,369       32,443  band_routing.rst
+P18    working tree   gairdner_l1d    20           placement    +99.4      0         +2.9     16        --     4,390       32,648  band_routing.rst
+P19    working tree   gairdner_l1d    20           placement    +79.1      0         +3.0     89        --     4,387       33,397  band_routing.rst
+P20    working tree   gairdner_l1d    20           placement    +90.6      0         +2.8     19        --     4,414       33,091  band_routing.rst
+P21    working tree   gairdner_l1d    20           placement    +126.0     0         +3.2     4         --     4,387       33,336  band_routing.rst
+P22    working tree   gairdner_l1d    20           placement    +89.6      0         +2.6     32        --     4,351       32,654  band_routing.rst
+P23    working tree   gairdner_l1d    20           placement    +62.1      0         +3.4     87        --     4,475       32,500  band_routing.rst
+P24    working tree   gairdner_l1d    20           placement    +124.7     0         +2.5     34        --     4,390       32,484  band_routing.rst
+P25    working tree   gairdner_l1d    20           placement    +119.9     0         +2.4     102       --     4,359       32,529  band_routing.rst
+P26    working tree   gairdner_l1d    20           placement    +101.2     0         +2.1     24        --     4,352       32,441  band_routing.rst
+P27    working tree   gairdner_l1d    20           placement    +127.9     0         +3.6     15        --     4,426       33,132  band_routing.rst
+P28    working tree   gairdner_l1d    12           placement    +109.1     0         +2.8     18        --     3,618       26,789  band_routing.rst
+P29    working tree   gairdner_l1d    16           placement    +124.4     0         +2.0     16        --     3,975       30,013  band_routing.rst
+H1     working tree   l1d_slice       16           hold trial   +89.7      0         +0.6     --        --     2,340       15,946  slice_hold.rst
+H2     working tree   l1d_slice       16           hold trial   +71.6      0         +25.0    --        --     2,474       17,776  slice_hold.rst
+H3     working tree   l1d_slice       16           hold trial   +9.4       0         +18.3    --        --     2,585       19,301  slice_hold.rst
+H4     working tree   l1d_slice       16           hold trial   +9.0       0         +50.0    --        --     3,043       25,587  slice_hold.rst
+H5     working tree   l1d_slice       12           hold trial   +63.5      0         +0.6     --        --     2,070       13,860  slice_hold.rst
+H6     working tree   l1d_slice       20           hold trial   +83.9      0         +0.4     --        --     2,615       17,940  slice_hold.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
 S4 is a trial without the zero clock latency of the synthesis script and is
@@ -38,3 +71,15 @@ slice in place of a box of unknown timing. P1 to P3 place the top on the
 slice views of the old budgets, and P4 places the slice with the new ones,
 on whose views P5 places the top. P6 is ``make place-top`` in an empty build
 folder, which synthesizes the top before the slice has views.
+
+From P7 on, the overflow is that of ``make global-route-top`` (or, for the
+slice, the same script), which routes as the routing stage will, and the top's
+slack is that of the functional SDC. The trial routes before P7 ended their
+rip-up early and routed without timing, and read lower. P7, P9 to P12 and P14
+to P26 are trial placements of the top in folders of their own under
+``build``. P10 to P12 and P15 to P26 are the seed study of the band routing
+record, four set-ups placed with up to four seeds of the placer. P27 to P29
+are ``make place-top`` with the committed scripts, in ``build/size20``,
+``build/size12`` and ``build``. P12 and P27 are the same layout. Hold-trial
+rows give the setup slack at SS and the hold slack at the fast corner after
+the repair, and the cells and area after it.

@@ -16,11 +16,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # FLOORPLAN
 export DIE_AREA = 0 0 942.3 188.46
 export CORE_AREA = 1.08 1.08 941.22 187.38
-export SLICE_ORDER = 0 4 1 5 2 6 3 7
+export SLICE_ORDER = 0 4 2 6 1 5 3 7
 export SLICE_ORIGIN = 177.456 13.23
 export SLICE_PITCH = 73.68
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_slices.tcl
+export CENTRE_KEEPOUT = 300 13.5
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.02
 export MACRO_ROWS_HALO_Y = 1
