@@ -46,10 +46,12 @@ First review
        carry the 390 load-data wires and 190 broadcast wires at its worst
        cut.
      - high
-     - Bands sized from their cuts: north about 45 um, south about 12 um,
-       strip about 805 x 161 um, slice scan ports on the south edge.
-     - net count across the strip centre at floorplan; band global route at
-       12 and 20 fill buffers (planned)
+     - Bands sized from their cuts, slice scan ports on the south edge. The
+       placed count (2,031 nets across the centre) gave a 65 um north band
+       and a 942 x 188 um strip (see the changes below).
+     - net counts across the centre and slice 0's east edge, and top global
+       route at 12, 16 and 20 fill buffers (runs P27 to P29): 15 to 18
+       tracks of overflow remain, so this finding is still open
    * - R4
      - Victim reads that beat loads, and installs against stores, take about
        a quarter of a load a cycle and half a store port.
@@ -80,7 +82,8 @@ First review
      - medium
      - Counted in the slice estimate and in the base of the late change's 3%,
        with a 4 um strip kept free along each macro column's pin edge.
-     - hold-buffer count after the first slice hold repair (planned)
+     - FF hold repair of the placed slice (runs H1 to H6): no cells on the
+       memory inputs at ideal clocks; to be repeated after the clock tree
    * - R8
      - A 2% top share of the IR drop fails with point feeds at 1.7 W/mm2.
      - medium
@@ -152,3 +155,31 @@ Second review
      - ``mq_line_id`` returns the line buffer of a castout or stream request
        with the request; done names that ID.
      - ``+test=stream``
+
+Changes to the plan after the review
+------------------------------------
+
+The layout runs changed three of the plan's sizes and one placement. These
+changes have not yet been through an independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Run
+   * - Slice 71.7 x 109.1 um, not 104 x 78
+     - A column of three memories is 100.8 um tall; the width follows from
+       52% starting utilization.
+     - slice placement P4
+   * - North band 65 um, strip 942 x 188 um
+     - The placed netlist has 2,031 nets across the strip centre, against
+       590 estimated; a 45 um band overflowed global routing.
+     - top placements P1 to P6
+   * - Slice order 0, 4, 2, 6, 1, 5, 3, 7, with a soft keep-out at the
+       centre of the band
+     - The aligners merge even and odd columns first, so the old order sent
+       768 column bits from each half into the centre. Lane pairs stay
+       neighbours.
+     - band routing P7 to P29

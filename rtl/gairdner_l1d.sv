@@ -497,8 +497,9 @@ module gairdner_l1d
   );
 
   // SLICES
-  // West to east the slices stand in the order 0, 4, 1, 5, 2, 6, 3, 7, so
-  // that the two slices of a 32-byte lane are neighbours.
+  // West to east the slices stand in the order 0, 4, 2, 6, 1, 5, 3, 7, so
+  // that the two slices of a 32-byte lane are neighbours and the even
+  // columns lie west of the aligners, the odd ones east.
   logic [7:0][NUM_PORTS*COLUMN_BITS-1:0] col_data;
   logic [7:0][NUM_PORTS-1:0]             col_valid;
 
