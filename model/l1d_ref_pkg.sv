@@ -19,6 +19,10 @@ package l1d_ref_pkg;
   localparam int FILL_FREE_DELAY = 4;
   localparam int LINE_FREE_DELAY = 4;
 
+  // A complete stream buffer that is dropped may still be read by the loads of
+  // the drop's cycle, so it is given six cycles.
+  localparam int DROP_FREE_DELAY = 6;
+
   // Slack on the latest victim read and on a missing done.
   localparam int VICTIM_SLACK = 6;
   localparam int DONE_LIMIT = 64;
@@ -541,14 +545,16 @@ package l1d_ref_pkg;
     function longint victim_deadline(buffer_record r, longint t);
       int low;
       int high;
-      bound_range(1, r.alloc, t, low, high);
+      bound_range(1, r.alloc, t + 2, low, high);
       return r.alloc + 1 + high + 2 * r.ahead + VICTIM_SLACK;
     endfunction
 
+    // When a new bound reaches a slot is not given, so writes acknowledged up
+    // to two cycles after the load count as well.
     function longint victim_earliest_force(buffer_record r, longint t);
       int low;
       int high;
-      bound_range(1, r.alloc, t, low, high);
+      bound_range(1, r.alloc, t + 2, low, high);
       return r.alloc + (low > 2 ? low - 1 : 1);
     endfunction
 
@@ -560,10 +566,21 @@ package l1d_ref_pkg;
           certain = r.ev_shown;
         return t >= certain ? CAN_SERVE : CAN_SERVE | CAN_MISS;
       end
-      for (int j = first; j <= last; j++)
-        if (!(r.beat_at[j / 32] <= t + 2 || r.store_at[j] < t))
-          return CAN_MISS;
-      return CAN_SERVE;
+      // A beat that comes with or after a drop is discarded, so a load before
+      // the drop may or may not get its bytes.
+      begin
+        bit maybe;
+        maybe = 0;
+        for (int j = first; j <= last; j++) begin
+          if (r.store_at[j] < t || (r.beat_at[j / 32] <= t + 2 && r.beat_at[j / 32] < r.drop_at))
+            continue;
+          if (r.beat_at[j / 32] <= t + 2)
+            maybe = 1;
+          else
+            return CAN_MISS;
+        end
+        return maybe ? CAN_SERVE | CAN_MISS : CAN_SERVE;
+      end
     endfunction
 
     function int line_outcome(line_t line, bit hit, longint t, int first, int last);
@@ -1013,14 +1030,15 @@ package l1d_ref_pkg;
             reuse_maybe = c >= r.done_at;
             reuse_sure = c >= r.done_at + LINE_FREE_DELAY;
             sure = reuse_sure;
-          end else if (r.drop_at < r.done_at) begin
+          end else if (r.drop_at < r.last_beat()) begin
             free_maybe = c >= r.done_at;
             free_sure = c >= r.done_at + LINE_FREE_DELAY;
             sure = free_sure;
           end else begin
-            free_maybe = c >= r.drop_at;
+            // dropped with both beats in: free or reusable
+            free_maybe = c >= r.done_at;
             reuse_maybe = c >= r.done_at;
-            sure = c >= r.drop_at + 2;
+            sure = c >= r.drop_at + DROP_FREE_DELAY && c >= r.done_at + LINE_FREE_DELAY;
           end
         end
       endcase

@@ -305,6 +305,9 @@ module gairdner_l1d_tb;
   longint ev_beats = 0;
   longint st_low_cycles = 0;
   longint misses_on [3];
+  int     done_log [$];                         // IDs in the order their done came
+  bit     background_store = 0;                 // a store to background_line in every free cycle
+  line_t  background_line;
   longint watch_from = NEVER;                   // first miss and first st_ready low after this cycle
   longint first_miss = NEVER;
   longint first_st_low = NEVER;
@@ -480,6 +483,7 @@ module gairdner_l1d_tb;
     end
 
     if (s_done_valid && !reset_now) begin
+      done_log.push_back(s_done_id);
       if (trace)
         $display("TRACE %0d done %0d", cycle, s_done_id);
       message = model.on_done(cycle, s_done_id);
@@ -607,6 +611,9 @@ module gairdner_l1d_tb;
     reg_result[reg_last.serial] = s_reg_rdata;
     reg_busy = 0;
     reg_acked_now = 1;
+    if (trace)
+      $display("TRACE %0d register %0d %s %h", cycle, reg_last.addr, reg_last.we ? "write" : "read",
+               reg_last.we ? reg_last.wdata : reg_last.rdata);
     check_register(reg_last);
   endfunction
 
@@ -628,8 +635,12 @@ module gairdner_l1d_tb;
         expected = model.control_at(access.ack);
         if (value[2:0] !== expected[2:0] || value[11:4] !== expected[11:4])
           fail($sformatf("CONTROL reads %h, expected %h in bits 11:4 and 2:0", value, expected));
+        if (value[31:12] !== '0 || value[3] !== 1'b0)
+          fail($sformatf("CONTROL reads %h, with bits outside its fields set", value));
       end
       REG_STATUS: begin
+        if (value[31:4] !== '0)
+          fail($sformatf("STATUS reads %h, with bits outside its fields set", value));
         for (int b = 0; b < 4; b++) begin
           int values;
           values = model.status_values(b, access.start, access.ack);
@@ -641,6 +652,8 @@ module gairdner_l1d_tb;
       end
       REG_BUFFERS: begin
         model.buffers_expected(access.start - 1, access.ack, must_set, must_clear);
+        if (value[31:24] !== '0)
+          fail($sformatf("BUFFERS reads %h, with bits above 23 set", value));
         if ((value[23:0] & must_set) !== must_set || (value[23:0] & must_clear) !== 24'd0)
           fail($sformatf("BUFFERS reads %h, expected set %h and clear %h", value[23:0], must_set, must_clear));
       end
@@ -782,6 +795,8 @@ module gairdner_l1d_tb;
 
     if (random_on)
       random_requests();
+    if (background_store && !store_want)
+      start_store(background_line, rng.next() & 1, rng.next(), rng.wide());
 
     // allocation
     alloc_taken = 0;
@@ -1268,7 +1283,7 @@ module gairdner_l1d_tb;
 
   function automatic logic [31:0] random_control();
     logic [31:0] value;
-    value = rng.next() & 32'h0000_0ff7;
+    value = rng.next();
     if (rng.chance(80))
       value[2:0] = 3'b111;
     if (rng.chance(50))
@@ -2233,6 +2248,10 @@ module gairdner_l1d_tb;
     tick(3);
     reg_write(REG_CONTROL, 32'h0000_0a53);
     reg_read(REG_CONTROL, value);
+    reg_write(REG_CONTROL, '1);
+    reg_read(REG_CONTROL, value);
+    reg_write(REG_STATUS, '1);
+    reg_read(REG_STATUS, value);
     reg_write(REG_CONTROL, CONTROL_RESET);
 
     // port enables under traffic
@@ -2341,6 +2360,76 @@ module gairdner_l1d_tb;
     reg_read(REG_STATUS, value);
     reg_write(REG_STATUS, 32'h0000_0004);
     reg_read(REG_STATUS, value);
+
+    // three buffers of one line, cancelled by one drop
+    begin
+      line_t twin;
+      buffer_record twins [3];
+      buffer_record filler;
+      int order [$];
+      wait_idle();
+      tick(FILL_FREE_DELAY + 1);
+      reg_write(REG_CONTROL, 32'h0000_0f87);
+      background_line = make_line(6, 12, 1);
+      install(background_line, 0);
+      background_store = 1;
+      for (int i = 0; i < 5; i++) begin
+        alloc(make_line(6, i, 0), 4 + i % 4, 0, fill, line_buffer);
+        if (i == 2)
+          filler = record_of(fill);
+        else begin
+          l2.hold[fill][0] = 1;
+          l2.hold[fill][1] = 1;
+        end
+      end
+      twin = make_line(6, 10, 1);
+      alloc(twin, 1, 0, fill, line_buffer);
+      twins[0] = record_of(fill);
+      l2.hold[fill][0] = 1;
+      l2.hold[fill][1] = 1;
+      wait_done(filler);
+      tick(FILL_FREE_DELAY + 1);
+      for (int k = 1; k < 3; k++) begin
+        alloc_line = twin;
+        alloc_way = 1 + k;
+        alloc_stream = 0;
+        alloc_castout = 0;
+        alloc_victim = '0;
+        alloc_raw = 1;
+        alloc_want = 1;
+        while (alloc_want)
+          step();
+        twins[k] = record_of(alloc_fill_id);
+      end
+      l2.hold[twins[0].id][0] = 0;
+      l2.hold[twins[0].id][1] = 0;
+      $display("REPORT twin buffers %0d %0d %0d", twins[0].id, twins[1].id, twins[2].id);
+      while (!(twins[0].complete() && twins[1].complete() && twins[2].complete()))
+        step();
+      tick(2);
+      drop(twin);
+      done_log.delete();
+      wait_done(twins[0]);
+      wait_done(twins[1]);
+      wait_done(twins[2]);
+      background_store = 0;
+      foreach (done_log[i])
+        if (done_log[i] == twins[0].id || done_log[i] == twins[1].id || done_log[i] == twins[2].id)
+          order.push_back(done_log[i]);
+      if (order.size() != 3)
+        fail($sformatf("%0d of the three cancelled buffers reported done after the drop", order.size()));
+      for (int i = 1; i < order.size(); i++)
+        if (order[i] < order[i - 1])
+          fail($sformatf("buffers %0d and %0d finished together but reported done in the order %0d, %0d",
+                         order[i - 1], order[i], order[i - 1], order[i]));
+      for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
+        l2.hold[i][0] = 0;
+        l2.hold[i][1] = 0;
+      end
+      wait_idle();
+      reg_write(REG_STATUS, 32'h0000_0001);
+      reg_write(REG_CONTROL, CONTROL_RESET);
+    end
 
     // alloc_conflict with a castout buffer, fill_drop for it and for no buffer
     begin
