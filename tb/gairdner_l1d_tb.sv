@@ -1588,6 +1588,41 @@ module gairdner_l1d_tb;
     if (latest[31:16] != prior[31:16])
       fail($sformatf("forced victim reads went from %0d to %0d with a free cycle", prior[31:16], latest[31:16]));
 
+    // other memories do not delay a victim read or an install
+    begin
+      line_t other_bank;
+      line_t other_group;
+      buffer_record record;
+      other_bank = make_line(9, 1, 0);
+      other_group = make_line(8, 1, 1);
+      victims[0] = make_line(14, 21, 1);
+      install(victims[0], 7);
+      store(victims[0], 1, '1, rng.wide());
+      reg_read(REG_FORCED, prior);
+      probe_at(0, other_bank, 0, 15);
+      probe_at(1, other_group, 16, 15);
+      probe_at(2, other_bank, 40, 15);
+      tick(2);
+      alloc(make_line(15, 21, 1), 7, 0, fill, line_buffer);
+      castout = record_of(line_buffer);
+      record = record_of(fill);
+      wait_done(castout);
+      wait_done(record);
+      probes_off();
+      background_line = other_group;
+      background_store = 1;
+      alloc(make_line(15, 22, 1), 6, 0, fill, line_buffer);
+      wait_done(record_of(fill));
+      background_line = other_bank;
+      alloc(make_line(15, 23, 1), 5, 0, fill, line_buffer);
+      wait_done(record_of(fill));
+      background_store = 0;
+      wait_idle();
+      reg_read(REG_FORCED, latest);
+      if (latest != prior)
+        fail($sformatf("FORCED went from %h to %h with loads and stores only in other memories", prior, latest));
+    end
+
     // THE FORCING POINT MOVES WITH THE BOUND
     // Bound 0 is only reported: whether a wait of zero cycles forces at once
     // or after the first blocked cycle is not settled.
@@ -1820,6 +1855,48 @@ module gairdner_l1d_tb;
       tick(4);
       probes_off();
       l2.release_at[fill][0] = 0;
+    end
+
+    // store and beat on every fill buffer, five timings each
+    for (int round = 0; round < 5; round++) begin
+      line_t lines [16];
+      buffer_record records [16];
+      wait_idle();
+      tick(FILL_FREE_DELAY + 1);
+      for (int i = 0; i < 16; i++) begin
+        lines[i] = make_line(11 + round, i, (i + round) % 2);
+        alloc(lines[i], 4 + round, 0, fill, line_buffer);
+        records[i] = record_of(fill);
+        l2.hold[fill][0] = 1;
+        l2.hold[fill][1] = 1;
+      end
+      for (int i = 0; i < 16; i++) begin
+        longint store_at;
+        int half;
+        int id;
+        id = records[i].id;
+        half = (i + round) % 2;
+        store_at = cycle + 2;
+        l2.release_at[id][half] = store_at + round - 1;
+        l2.release_at[id][1 - half] = store_at + 4;
+        l2.hold[id][0] = 0;
+        l2.hold[id][1] = 0;
+        start_store(lines[i], half, rng.next(), rng.wide(), store_at);
+        load_at(rng.below(3), lines[i], rng.below(49), 15);
+        while (store_want || cycle < store_at + 3)
+          step();
+      end
+      for (int i = 0; i < 16; i++)
+        wait_done(records[i]);
+      tick(2);
+      for (int i = 0; i < 16; i++) begin
+        load_at(0, lines[i], 0, 15);
+        load_at(1, lines[i], 20, 15);
+        load_at(2, lines[i], 48, 15);
+        step();
+        l2.release_at[records[i].id][0] = 0;
+        l2.release_at[records[i].id][1] = 0;
+      end
     end
 
     // beat 1 ahead of beat 0
@@ -2067,6 +2144,31 @@ module gairdner_l1d_tb;
       probes_off();
     end
 
+    // castout with a drop of its new line, then of its victim, in its own cycle
+    for (int which = 0; which < 2; which++) begin
+      line_t fresh;
+      victim = make_line(14, 14 + which, 1);
+      fresh = make_line(15, 14 + which, 1);
+      install(victim, 10);
+      store(victim, which, 32'hffff_0000, rng.wide());
+      ev_hold_until = cycle + 30;
+      start_alloc(fresh, 10, 0);
+      start_drop(which == 0 ? fresh : victim);
+      while (alloc_want || drop_want)
+        step();
+      if (alloc_accepted_at != drop_accepted_at)
+        $display("REPORT castout in cycle %0d and drop in cycle %0d", alloc_accepted_at, drop_accepted_at);
+      castout = record_of(alloc_line_id);
+      record = record_of(alloc_fill_id);
+      probe_at(0, victim, 16, 15);
+      probe_at(1, victim, 40, 15);
+      probe_at(2, fresh, 0, 15);
+      wait_done(castout);
+      wait_done(record);
+      tick(4);
+      probes_off();
+    end
+
     // store to the victim in the castout's own cycle
     victim = make_line(14, 10, 1);
     install(victim, 8);
@@ -2157,6 +2259,59 @@ module gairdner_l1d_tb;
       for (int a = 0; a < 4; a++)
         void'(reg_enqueue(0, 4'(a), '0));
       tick(12);
+    end
+
+    // reset between the two beats of an eviction, with an install and a victim read waiting
+    begin
+      line_t lines [$];
+      int ways [$];
+      int fill;
+      int line_buffer;
+      buffer_record castout;
+      lines = '{make_line(3, 1, 1), make_line(3, 2, 1), make_line(3, 3, 1), make_line(3, 4, 0)};
+      ways = '{0, 1, 2, 4};
+      install_lines(lines, ways);
+      store(lines[2], 0, '1, rng.wide());
+      store(lines[3], 1, '1, rng.wide());
+      reg_write(REG_CONTROL, 32'h0000_0ff7);
+      ev_hold_until = cycle + 1000;
+      alloc(make_line(4, 4, 0), 4, 0, fill, line_buffer);
+      castout = record_of(line_buffer);
+      while (castout.ev_shown == NEVER)
+        step();
+      ev_hold_until = cycle + 1;
+      step();
+      ev_hold_until = cycle + 1000;
+      probe_at(0, lines[0], 0, 15);
+      probe_at(1, lines[1], 16, 15);
+      alloc(make_line(4, 3, 1), 2, 0, fill, line_buffer);
+      background_line = lines[1];
+      background_store = 1;
+      alloc(make_line(4, 5, 1), 3, 0, fill, line_buffer);
+      tick(8);
+      rst_level = 0;
+      tick(2);
+      rst_level = 1;
+      tick(3);
+      background_store = 0;
+      probes_off();
+      ev_hold_until = 0;
+      tick(4);
+
+      // the same again from a clean start: nothing waits now
+      install_lines(lines, ways);
+      store(lines[2], 0, '1, rng.wide());
+      store(lines[3], 1, '1, rng.wide());
+      alloc(make_line(4, 4, 0), 4, 0, fill, line_buffer);
+      alloc(make_line(4, 3, 1), 2, 0, fill, line_buffer);
+      alloc(make_line(4, 5, 1), 3, 0, fill, line_buffer);
+      wait_idle();
+      begin
+        logic [31:0] value;
+        reg_read(REG_FORCED, value);
+        if (value !== 32'd0)
+          fail($sformatf("FORCED reads %h after a reset with nothing kept waiting", value));
+      end
     end
 
     random_pages = 16;
