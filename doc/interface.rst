@@ -476,6 +476,11 @@ Wherever requests meet on one line, row, buffer or port, the outcome is:
      - an install issued up to cycle t+1 completes and reports done; a later
        one is cancelled. The LSU never sets the tag of a line it dropped,
        whatever done reports
+   * - drop accepted in cycle t and a beat for the dropped buffer
+     - the beat is discarded; a load presented up to cycle t may be served
+       with or without its bytes
+   * - drop of a complete streaming line
+     - the line buffer is free again from the sixth cycle after the drop
    * - drop and a load of its line
      - loads presented in the drop's cycle may still be served from the
        buffer; loads from the next cycle on are not
@@ -511,13 +516,17 @@ Addr    Name        Access  Fields
                             ``[1]`` store_drop, ``[2]`` fill_drop,
                             ``[3]`` stream_castout; a 1 written clears the bit
 2       BUFFERS     RO      ``[23:0]`` one bit per buffer ID, set while the
-                            buffer is allocated
+                            buffer is allocated, a complete streaming
+                            line waiting for reuse included
 3       FORCED      RO      ``[15:0]`` forced installs, ``[31:16]`` forced
                             victim reads; both saturate at 65535
 ======  ==========  ======  ====================================================
 
 An error event in the same cycle as a write that clears its bit leaves the
-bit set.
+bit set. Bits outside the listed fields read zero. A new bound is first used
+within two cycles of its write's ``reg_ack``, and a bound of 0 acts as 1. A
+load on a disabled port is dropped at the input register and claims no
+memory.
 
 Reset
 -----
