@@ -19,8 +19,10 @@ include tb/tb.mk
 include model/model.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources and the bench at both levels, the slice through
-# global placement with its checks, and the early constraint checks.
+# Sign-off of the sources, the bench and mutants at both levels, the slice
+# through global placement with its checks, and the early constraint checks.
+# The top's early check reads the placed slice's timing views, so that paths
+# into the slices are judged too.
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci-function-l1d_slice ci-function-gairdner_l1d ci-flow
@@ -29,7 +31,7 @@ test: tools-present ci-function-l1d_slice ci-function-gairdner_l1d ci-flow
 ci-function-l1d_slice ci-function-gairdner_l1d: ci-function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$*
 
-ci-flow: check-floorplan-slice check-floorplan-case eqcheck-placed-slice early-placed-slice early-gairdner_l1d
+ci-flow: check-floorplan-slice check-floorplan-case eqcheck-placed-slice early-placed-slice slice-views early-gairdner_l1d
 
 clean:
 	rm -rf $(BUILD)/*
