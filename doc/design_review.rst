@@ -96,8 +96,9 @@ First review
      - low
      - The memory model returns the old word; the specification states it as
        the memory assumption.
-     - ``+test=fillbuf`` and ``+test=random`` (load and store to one row in
-       the same and the next cycle)
+     - the memory model; the random runs mix loads and stores to resident
+       rows, but no directed case of a load and a store to one row in the
+       same and the next cycle exists yet
 
 Second review
 -------------
