@@ -42,3 +42,17 @@ set_output_delay {*}$outside -max 590 [get_ports {reg_ack reg_rdata*}]
 # Reset and scan
 set_input_delay {*}$outside -max 590 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 590 [get_ports {scan_out*}]
+
+# SLICE INPUT BUDGETS
+# A slice's timing view asks only for the setup of its own first stage, so
+# the layout would give the top the slice's share of the cycle. Paths into
+# the slices are held to each pin group's budget less 30 ps, which is kept
+# for the clock skew between the two levels. The budgets count from the mean
+# clock arrival at the registers, which the arrival at a pin includes. Layout
+# only: sign-off times these paths by the slice's view, and flat timing
+# across both levels.
+set latency [mean_clock_arrival clk slow]
+set_max_delay [expr { $latency + 720 }] -to [get_pins {u_slice*/req_* u_slice*/hit_* u_slice*/st_valid u_slice*/st_half u_slice*/st_bank u_slice*/st_set* u_slice*/st_mask* u_slice*/st_data* u_slice*/alloc_* u_slice*/evr_id* u_slice*/rst_n}]
+set_max_delay [expr { $latency + 920 }] -to [get_pins {u_slice*/st_array u_slice*/st_way* u_slice*/st_buffer* u_slice*/inst_* u_slice*/vic_*}]
+set_max_delay [expr { $latency + 670 }] -to [get_pins u_slice*/fill_write]
+set_max_delay [expr { $latency + 820 }] -to [get_pins {u_slice*/fill_id* u_slice*/fill_beat u_slice*/fill_data*}]

@@ -94,7 +94,7 @@ the top's wires.
      - 700 ps
      - 495 ps (decoded ``fill_id`` register 90, choice of the await and drop
        bits by ID and beat 240, broadcast 165), so 205 ps spare
-     - 441 ps, of which the entry decode, the fan-out to 24 entries and the
+     - 441 ps, of which the entry decode, the fan-out to 28 entries and the
        setup of the clock gate or data register take about 250 ps
    * - ``fill_id``, ``fill_beat``, ``fill_data`` (in)
      - 850 ps
@@ -113,17 +113,22 @@ the top's wires.
      - 95 ps (pair multiplexer 30, lane wire 45, setup 20), so 355 ps spare
      - 691 ps, of which the ``evr_id`` register, the ID decode, the select
        of 8 line buffers and the path to the south edge take about 300 ps
-   * - ``scan_in``, ``scan_en`` (in), ``scan_out`` (out)
+   * - ``scan_in`` (in), ``scan_out`` (out)
      - 750 ps
      - 630 ps (the top's 590 ps at its scan ports, port buffer 30, wire 10),
        so 120 ps spare
      - 391 ps, of which a chain's last register and the wire to the south
        edge take about 140 ps
 
+``scan_en`` has no functional budget, because it is held low in that mode.
+It enters on the west edge, about 810 um from slice 7's pin. In shift mode
+the top has 500 ps for that route and needs about 435 ps (port buffer 30,
+wire 405).
+
 The store routing, install and victim read pins carry what the top decides
 in the same cycle from its buffer table: the match of the store's line
-against 16 fill buffers and the way or buffer that it picks (540 ps of logic
-on the placed top), the install choice with the veto of a store to its
+against the fill buffers and the way or buffer that it picks (540 ps of logic
+on the placed top at 16 buffers), the install choice with the veto of a store to its
 memory (620 ps), and the victim choice against the memories that the loads
 of the slot need (560 ps). An encoding of 120 ps does not cover that. The
 slice registers these pins at its edge and needs at most 115 ps behind them,

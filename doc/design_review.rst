@@ -160,8 +160,8 @@ Second review
 Changes to the plan after the review
 ------------------------------------
 
-The layout runs changed three of the plan's sizes and one placement. These
-changes have not yet been through an independent review.
+The layout runs changed three of the plan's sizes and one placement, and the
+first synthesis set the sizing parameter.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +170,10 @@ changes have not yet been through an independent review.
    * - Change
      - Reason
      - Run
-   * - Slice 71.7 x 109.1 um, not 104 x 78
-     - A column of three memories is 100.8 um tall; the width follows from
-       52% starting utilization.
-     - slice placement P4
+   * - Slice 76.8 x 109.1 um, not 104 x 78
+     - A column of three memories is 100.8 um tall. The width follows from
+       52% starting utilization at 20 fill buffers.
+     - slice placement P4, review D1
    * - North band 65 um, strip 942 x 188 um
      - The placed netlist has 2,031 nets across the strip centre, against
        590 estimated; a 45 um band overflowed global routing.
@@ -184,3 +184,93 @@ changes have not yet been through an independent review.
        768 column bits from each half into the centre. Lane pairs stay
        neighbours.
      - band routing P7 to P29
+   * - ``NUM_FILL_BUFFERS`` = 20
+     - The value of the legal range that comes nearest the estimate of a
+       slice's cells.
+     - S1 to S3, H5, H6
+
+Review of the changes
+---------------------
+
+The changed plan (plan, floorplan and port budget notes) was reviewed from
+the requirements and those documents alone, apart from the work that made the
+changes, with the same brief as the first review: show each fault with its
+failing case. The faults and what was done about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At 20 fill buffers the 71.7 x 109.1 um slice starts at 55.8%
+       utilization (2,267 um2 of cells, 196 um2 of scan growth and
+       1,685 um2 of memories), against the 52% basis of the outline.
+     - high
+     - The slice is derived again at 20 buffers: 4,149 um2 at 52% is a core
+       of 74.628 x 106.92 um and a die of 76.788 x 109.08 um. The slice
+       pitch becomes 78.864 um with 2.076 um channels, and the strip stays
+       942.3 x 188.46 um.
+     - floorplan check (die, utilization); the routed slice
+   * - D2
+     - The sizing parameter was set to 20 by the cell count, and figures of
+       the plan still described 16 buffers (24 buffers matched at t+2, a
+       fan-out to 24 entries).
+     - medium
+     - The value stands, since the requirements let it move within 12 to 20
+       after trial synthesis and the count decides. The figures are restated
+       for 28 buffers.
+     - S3, S6; the routed runs at 20
+   * - D3
+     - On the placed top, arrivals at the slices' store routing pins reach
+       959 ps against a 950 ps budget and at the fill pins 938 ps against
+       850 ps, because a slice's timing view asks only for its first
+       stage's setup. A slice that uses its whole share then fails flat.
+     - medium
+     - The top's layout constraints hold each group of slice inputs to its
+       budget less 30 ps.
+     - top layout runs; flat timing
+   * - D4
+     - The budgets split the whole 1,141 ps, so a path at its budget on
+       both sides fails flat by the skew between the levels (up to 30 ps).
+     - low
+     - The 30 ps are kept out of the top's share on every slice input (D3).
+       Slice outputs are timed at the top by the slice's own view.
+     - flat timing
+   * - D5
+     - The top's global route overflows by 15 to 18 tracks at every size,
+       on the M5 strap columns in the lowest rows of the band, where each
+       rail via stack takes an M4 track.
+     - medium
+     - Under the centre keep-out, where no logic is placed, the rails are
+       joined to M5 on every fourth strap only. The band height rests on
+       P1 to P6, where 45 um overflowed.
+     - ``make global-route-top`` at 12 and 20 buffers
+   * - D6
+     - The IR budgets were 3.5 and 17.5 mV, shares of 0.7 V. At the slow
+       corner's 0.63 V they add to 3.33%.
+     - low
+     - Restated as 3.15 and 15.75 mV at 0.63 V.
+     - sign-off ``ir`` at each level
+   * - D7
+     - The pipeline table rotated each column before the merge, while the
+       slice order rests on merging even and odd columns first.
+     - low
+     - The table states the merge by parity before the rotate.
+     - ``+test=split``
+   * - D8
+     - The scan budget row gave ``scan_en`` a 10 ps wire, but it enters on
+       the west edge, about 810 um from slice 7.
+     - low
+     - ``scan_en`` leaves the functional row. Its shift figure (435 ps
+       against 500 ps) is stated.
+     - shift mode at sign-off
+
+The review found the slice order, the parity merge, the channel widths, the
+pin counts per edge, the chain lengths at 12, 16 and 20 buffers (at most 337
+flops a chain in a slice and 308 in the top), the band's worst cut (58% of
+its tracks at 20 buffers) and the stage timing of the load path sound.

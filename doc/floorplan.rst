@@ -368,15 +368,17 @@ The vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9
 one of 0.114 um, because the default arrays break the kit's cut spacing
 there. The same M6 to M7 pitch joins the top's M7 straps to the slices' pins.
 
-The drops below are hand estimates at 0.7 V. We plan for 20 mW a slice
-(1.5 mW for each memory and about 8 mW of logic and clock tree, rounded up)
-and 12 mW for the top's own logic, 172 mW in all.
+The drops below are hand estimates at the slow corner's 0.63 V, where the 3%
+limit is 18.9 mV, shared as 0.5% (3.15 mV) in the slice and 2.5% (15.75 mV)
+in the top. We plan for 20 mW a slice (1.5 mW for each memory and about
+8 mW of logic and clock tree, rounded up) and 12 mW for the top's own logic,
+172 mW in all.
 
 ================================================  ===========  ===========
 Path                                              Drop (mV)    Budget (mV)
 ================================================  ===========  ===========
-Slice, M6 pins to rails and memory pins           under 1.5    3.5
-Top, M9 straps to the slices' M6 pins             about 1.5    17.5
+Slice, M6 pins to rails and memory pins           under 1.7    3.15
+Top, M9 straps to the slices' M6 pins             about 1.7    15.75
 ================================================  ===========  ===========
 
 The largest parts in the slice are the single-cut vias from the M5 straps to

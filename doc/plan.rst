@@ -23,13 +23,15 @@ Each slice holds:
 * six memories ``fakeregfile_128x64`` (128 rows of 64 bits, one read and one
   write port, bit write mask) behind the wrapper ``l1d_sram``, three per bank,
   one per way group; the row is ``{way[1:0], set[4:0]}``;
-* its 8-byte column of the 24 buffers (``NUM_FILL_BUFFERS`` fill buffers and
-  eight line buffers), with a valid bit per byte;
+* its 8-byte column of the buffers (``NUM_FILL_BUFFERS`` fill buffers and
+  eight line buffers, 28 in all), with a valid bit per byte;
 * the per-macro read-port selection and the per-byte select that serves the
   three load ports from the memories, the buffers or the arriving fill beat;
 * the store, install, fill and victim write paths and the eviction readout.
 
-``NUM_FILL_BUFFERS`` is the sizing parameter (16 planned, legal 12 to 20). It
+``NUM_FILL_BUFFERS`` is the sizing parameter (legal 12 to 20). It was planned
+at 16 and set to 20 from the first synthesis counts (runs S1 to S3 and H5 to
+H6), which put 20 nearest the estimate of a slice. It
 is a constant of the package ``l1d_pkg``, which the top and the slice share,
 so the slice is instantiated without a parameter override.
 
@@ -43,14 +45,15 @@ Edge   Place      Work in the cycle that ends at this edge
 =====  =========  ============================================================
 t+1    top        input register near the load pins
 t+2    top, slice line B and its set, request broadcast to the slices;
-                  address match of both lines against 24 buffers in the top
+                  address match of both lines against 28 buffers in the top
 t+3    slice      read-port selection per memory, memory address set-up
                   (memories read at this edge); buffer hit IDs arrive
 t+4    slice      memory data (218 ps) and per-byte select into the column
                   register (3 x 64 bits and a bytes-valid bit per port)
-t+5    top        aligner: rotate each column into the port's 16-byte frame,
-                  OR-merge the frames, AND the bytes-valid bits, output
-                  register
+t+5    top        aligner: OR-merge the even columns and the odd columns
+                  (their byte lanes never overlap), rotate each of the two
+                  into the port's 16-byte frame, OR the frames, AND the
+                  bytes-valid bits, output register
 =====  =========  ============================================================
 
 Stores, installs and victim reads use the same slots. A store accepted in

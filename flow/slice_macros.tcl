@@ -33,6 +33,15 @@ set macro_height [expr { double([$master getHeight]) / $dbu }]
 set track_pitch 0.048
 set column_y0 [expr { ceil($core_y0 / $track_pitch - 1e-6) * $track_pitch }]
 
+# The east column's pin edge stands 12 nm outside an M5 track and 3 nm
+# outside an M3 track. A via dropped onto a pin from either then keeps at
+# least 28 nm from the memory's M4 rails, which begin 48 nm inside its edge,
+# and the tracks inside the edge would overlap the rails. Flush with the core, such vias came within 23 nm of
+# the rails and failed corner and end-of-line spacing on every pin. The two
+# track grids repeat together every 144 nm.
+set pin_grid 0.144
+set pin_phase 0.120
+
 foreach bank {b0 b1} {
   if { [llength $columns($bank)] != 3 } {
     utl::error FLW 712 "Bank $bank has [llength $columns($bank)] memories, not 3"
@@ -41,9 +50,10 @@ foreach bank {b0 b1} {
     set x $core_x0
     set orientation MY
   } else {
-    set x [expr { $core_x1 - $macro_width }]
+    set x [expr { floor(($core_x1 - $macro_width - $pin_phase) / $pin_grid) * $pin_grid + $pin_phase }]
     set orientation R0
   }
+  set column_x($bank) $x
   set y $column_y0
   foreach name [lsort -dictionary $columns($bank)] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -57,7 +67,7 @@ foreach bank {b0 b1} {
 # column's pins and leave that room to the hold buffers on the memory inputs.
 set column_y1 [expr { $column_y0 + 3 * $macro_height }]
 set west_edge [expr { $core_x0 + $macro_width + $halo }]
-set east_edge [expr { $core_x1 - $macro_width - $halo }]
+set east_edge [expr { $column_x(b1) - $halo }]
 foreach {x0 x1} [list $west_edge [expr { $west_edge + $strip }] \
                    [expr { $east_edge - $strip }] $east_edge] {
   set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] \

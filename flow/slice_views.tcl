@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # VIEW CONSTRAINTS
 # The driving cells are left out, since the model would count the clock
 # port's driver into every arc and hide hold at the top.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
 set sdc $::env(OBJECTS_DIR)/views.sdc
 set copy [open $sdc w]
 foreach line [split [read $source] "\n"] {
@@ -17,7 +18,17 @@ close $source
 close $copy
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed slice is extracted and its clock tree propagated. A placed one has
+# no tree and is estimated from its placement.
+if { $stage eq "6_final" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 # The model includes the clock's source latency, which the top sets itself.

@@ -245,6 +245,15 @@ def check_outline(targets, design, masters, report):
     report.result(low <= utilization <= high, "utilization",
                   f"{utilization:.1f}% of the core, target {low} to {high}%")
 
+    if "slvt_max_pct" in targets:
+        cells = [c["master"] for c in design["components"].values()
+                 if masters[c["master"]]["class"] == "CORE"
+                 and not re.match("^(FILLER|DECAP|TAPCELL)", c["master"])]
+        slvt = sum(1 for master in cells if master.endswith("_SL"))
+        share = 100.0 * slvt / len(cells) if cells else 100.0
+        report.result(bool(cells) and share <= targets["slvt_max_pct"], "SLVT share",
+                      f"{slvt} of {len(cells)} cells, {share:.1f}%, target at most {targets['slvt_max_pct']}%")
+
     unplaced = [n for n, c in design["components"].items() if c["at"] is None]
     report.result(not unplaced, "placement", f"{len(unplaced)} instances unplaced")
 

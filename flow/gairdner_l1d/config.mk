@@ -17,8 +17,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA = 0 0 942.3 188.46
 export CORE_AREA = 1.08 1.08 941.22 187.38
 export SLICE_ORDER = 0 4 2 6 1 5 3 7
-export SLICE_ORIGIN = 177.456 13.23
-export SLICE_PITCH = 73.68
+export SLICE_ORIGIN = 156.72 13.23
+export SLICE_PITCH = 78.864
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_slices.tcl
 export CENTRE_KEEPOUT = 300 13.5
@@ -26,6 +26,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.02
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/band_vias.tcl
 export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
@@ -41,3 +42,12 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, each with the
+# slice's own view of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/l1d_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/l1d_slice_fast.lib
+
+include $(dir $(DESIGN_CONFIG))/clock_route.mk

@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-export DIE_AREA = 0 0 71.658 109.08
-export CORE_AREA = 1.08 1.08 70.578 108.0
+export DIE_AREA = 0 0 76.788 109.08
+export CORE_AREA = 1.08 1.08 75.708 108.0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -38,3 +38,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/strips_soft.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one. The memory
+# has a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+include $(dir $(DESIGN_CONFIG))/clock_route.mk

@@ -1,0 +1,40 @@
+# FLAT TIMING ACROSS BOTH LEVELS
+# The top and its eight slices are timed as one netlist, each slice with its
+# own extracted parasitics, in one mode and one corner a session.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design gairdner_l1d
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice [get_cells u_slice*] {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}
+
+# CONSTRAINTS
+# The top's constraints of the mode, read with the clock tree built so that
+# port budgets count from the mean clock arrival. The memories inside the
+# slices keep the derate that the slice's constraints give their typical view.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_propagated_clock [all_clocks]
+
+# REPORTS
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_parasitic_annotation -report_unannotated
+puts [format "Flat timing %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" \
+  $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $setup_tns $hold $hold_tns]
+
+# VERDICT
+# Both setup and hold must hold at every corner.
+if { $setup < 0 || $hold < 0 } {
+  utl::error FLW 731 "Flat timing fails in mode $::env(FLAT_MODE) at the $::env(FLAT_CORNER) corner"
+}
