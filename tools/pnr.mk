@@ -9,8 +9,9 @@ ORFS_MAKE = taskset -c $(CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 .PHONY: place-slice place-top slice-views check-floorplan check-floorplan-slice check-floorplan-case pictures
 
 # Scripts that run on a placed design are no input of placement.
-PLACE_SCRIPTS = $(filter-out $(addprefix flow/,global_route.tcl slice_hold.tcl slice_views.tcl picture.tcl \
-  write_def.tcl write_netlist.tcl),$(wildcard flow/*.tcl))
+ROUTE_SCRIPTS = $(addprefix flow/,clock_repair.tcl top_layer_rc.tcl)
+PLACE_SCRIPTS = $(filter-out $(ROUTE_SCRIPTS) $(addprefix flow/,band_vias.tcl global_route.tcl slice_hold.tcl slice_views.tcl \
+  picture.tcl write_def.tcl write_netlist.tcl),$(wildcard flow/*.tcl))
 
 # The synthesized netlist and the SDC stand in for the flow's own synthesis:
 # make gets both results as old (-o), and a new netlist removes 1_synth.odb so
@@ -32,7 +33,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC)
 	rm -f $$(@D)/1_synth.odb
 
 # Hooks that the flow does not list as inputs of a stage restart it here.
-$$($(1)_RESULTS)/floorplan.inputs: $$($(1)_CONFIG) flow/pin_groups.tcl flow/scan_swap.tcl
+$$($(1)_RESULTS)/floorplan.inputs: $$($(1)_CONFIG) flow/pin_groups.tcl flow/scan_swap.tcl $(5)
 	mkdir -p $$(@D)
 	rm -f $$(@D)/2_1_floorplan.odb
 	touch $$@
@@ -48,29 +49,57 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/floo
     $$($(1)_RESULTS)/place.inputs $(PLACE_SCRIPTS) $(2)
 	$$($(1)_ORFS) place
 
+# Clock tree, routing and the final database. A change to the settings of
+# these stages or their hooks restarts the flow at the clock tree.
+$$($(1)_RESULTS)/route.inputs: $(4) flow/$(1)/clock_route.mk
+	mkdir -p $$(@D)
+	rm -f $$(@D)/4_*.odb $$(@D)/5_*.odb
+	touch $$@
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/route.inputs
+	$$($(1)_ORFS) finish
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_final.gds ;
+
+# Files that sign-off reads
+$$($(1)_WORK)/final.def: $$($(1)_RESULTS)/6_final.gds
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_WORK)/final.v
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds
+
 # The open tools read layouts as DEF.
 $$($(1)_WORK)/$(1).def: $$($(1)_RESULTS)/3_place.odb flow/write_def.tcl
 	DEF_INPUT=$$< DEF_OUTPUT=$$@ taskset -c $(CORES) $(LAYPNR) -exit flow/write_def.tcl \
 	  > $$($(1)_WORK)/write_def.log
 endef
 
-$(eval $(call pnr_level,l1d_slice))
-$(eval $(call pnr_level,gairdner_l1d,$(PNR_WORK)/l1d_slice/l1d_slice.lef,SLICE_VIEWS=$(PNR_WORK)/l1d_slice))
+$(eval $(call pnr_level,l1d_slice,,,flow/clock_repair.tcl))
+$(eval $(call pnr_level,gairdner_l1d,$(PNR_WORK)/l1d_slice/l1d_slice.lef,SLICE_VIEWS=$(PNR_WORK)/l1d_slice,\
+  $(ROUTE_SCRIPTS),flow/band_vias.tcl))
 
 place-slice: $(l1d_slice_RESULTS)/3_place.odb
 place-top: $(gairdner_l1d_RESULTS)/3_place.odb
 
+.PHONY: final-slice final-top
+final-slice: $(l1d_slice_WORK)/final.def
+final-top: $(gairdner_l1d_WORK)/final.def
+
 # SLICE VIEWS FOR THE TOP
-# The abstract and the timing views come from the placed slice until the
-# routed one exists, each corner in a session of its own.
+# The abstract and the timing views come from the placed slice in CI and from
+# the routed one in a release build (SLICE_VIEW_STAGE = 6_final), each corner
+# in a session of its own with no other corner loaded.
+SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEWS_RUN = $(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) CORNERS= \
+  VIEW_STAGE=$(SLICE_VIEW_STAGE)
+
 slice-views: $(l1d_slice_WORK)/l1d_slice.lef
-$(l1d_slice_WORK)/l1d_slice.lef: $(l1d_slice_RESULTS)/3_place.odb flow/slice_views.tcl
-	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_slow \
-	  CORNER=WC VIEW=$(l1d_slice_WORK)/l1d_slice_slow.lib ABSTRACT=$@ > /dev/null
-	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_typical \
-	  CORNER=TC VIEW=$(l1d_slice_WORK)/l1d_slice_typical.lib > /dev/null
-	$(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/slice_views.tcl) RUN_LOG_NAME_STEM=views_fast \
-	  CORNER=BC VIEW=$(l1d_slice_WORK)/l1d_slice_fast.lib > /dev/null
+$(l1d_slice_WORK)/l1d_slice.lef: $(l1d_slice_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/slice_views.tcl
+	$(SLICE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow CORNER=WC \
+	  VIEW=$(l1d_slice_WORK)/l1d_slice_slow.lib ABSTRACT=$@ > /dev/null
+	$(SLICE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_typical CORNER=TC \
+	  VIEW=$(l1d_slice_WORK)/l1d_slice_typical.lib > /dev/null
+	$(SLICE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast CORNER=BC \
+	  VIEW=$(l1d_slice_WORK)/l1d_slice_fast.lib > /dev/null
 
 # TRIAL GLOBAL ROUTE OF THE TOP
 # The placed top is routed with the routing stage's own layers, adjustments
@@ -117,11 +146,11 @@ eqcheck-placed-slice: $(l1d_slice_WORK)/placed.v
 early-placed-slice: $(l1d_slice_WORK)/l1d_slice.def
 	$(PINNED) signoff run signoff/l1d_slice.toml -j $(THREADS) --early $(l1d_slice_WORK)/l1d_slice.def
 
-# The bad case must be rejected on exactly its seven planted faults, not on a crash.
+# The bad case must be rejected on exactly its eight planted faults, not on a crash.
 check-floorplan-case:
 	! python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml \
 	  tests/cases/floorplan_bad/l1d_slice.def > $(BUILD)/floorplan_case.log
-	grep -qx 'l1d_slice: FAIL, 7 checks' $(BUILD)/floorplan_case.log
+	grep -qx 'l1d_slice: FAIL, 8 checks' $(BUILD)/floorplan_case.log
 
 # PICTURES
 # Drawn by OpenROAD's viewer from the DEF, since laypnr draws none, and cut to
@@ -142,3 +171,34 @@ pictures: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l1d.def
 	  $(PICTURE) > $(gairdner_l1d_WORK)/picture.log
 	convert doc/images/l1d_slice.png -colors 16 doc/images/l1d_slice.png
 	convert doc/images/gairdner_l1d.png -colors 16 doc/images/gairdner_l1d.png
+
+# FLAT TIMING
+# The routed top and slices as one netlist with each level's extracted
+# parasitics, in each mode at the slow and the fast corner, one session each.
+# The slice's settings give the cell and memory libraries.
+.PHONY: flat-timing
+FLAT_LOGS = $(l1d_slice_WORK)/logs/asap7/l1d_slice/base
+FLAT_RUN = $(l1d_slice_ORFS) run RUN_SCRIPT=$(abspath flow/flat_timing.tcl) CORNERS= \
+  FLAT_TOP_NETLIST=$(gairdner_l1d_RESULTS)/6_final.v FLAT_TOP_SPEF=$(gairdner_l1d_RESULTS)/6_final.spef \
+  FLAT_SLICE_NETLIST=$(l1d_slice_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(l1d_slice_RESULTS)/6_final.spef
+
+flat-timing: $(gairdner_l1d_WORK)/final.def $(l1d_slice_WORK)/final.def flow/flat_timing.tcl
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow:WC fast:BC; do \
+	    $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=$${corner%%:*} CORNER=$${corner##*:} \
+	      FLAT_SDC=$(abspath constraints/gairdner_l1d.$$mode.sdc) \
+	      RUN_LOG_NAME_STEM=flat_$${mode}_$${corner%%:*} > /dev/null 2>&1 || status=1; \
+	    grep -h '^Flat timing' $(FLAT_LOGS)/flat_$${mode}_$${corner%%:*}.log \
+	      || { echo "Flat timing $$mode $${corner%%:*}: no result"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# FINAL LAYOUT CHECKS
+# The floorplan, SLVT and scan targets held against the routed layouts.
+.PHONY: check-final
+check-final: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def
+	python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml $(l1d_slice_WORK)/final.def
+	python3 flow/checks/check_floorplan.py flow/checks/gairdner_l1d.toml \
+	  $(gairdner_l1d_WORK)/final.def --lef $(l1d_slice_WORK)/l1d_slice.lef
