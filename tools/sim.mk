@@ -29,3 +29,41 @@ sim-4state: $(BUILD)/sim/files.f
 	done < tb/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# RESET FROM X
+# A short run of the RTL from an all-X start, with traffic right after the
+# release, in tb/reset_4state_tb.sv.
+RESET4_DIR := $(BUILD)/reset4
+RESET4_CORES ?= $(CORES)
+RESET4_TIMEOUT ?= 120
+RESET4_SIM = taskset -c $(RESET4_CORES) timeout $(RESET4_TIMEOUT) poppy sim --top reset_4state_tb --seed 1 \
+  --threads 1 --build-threads 3
+
+.PHONY: reset-4state reset-4state-case
+
+reset-4state: $(BUILD)/sim/files.f tb/reset_4state_tb.sv
+	@mkdir -p $(RESET4_DIR)
+	@$(RESET4_SIM) --cache $(RESET4_DIR)/cache -f $(BUILD)/sim/files.f tb/reset_4state_tb.sv \
+	  > $(RESET4_DIR)/run.log 2>&1; code=$$?; \
+	grep -E '^(ERROR|served|RESET 4STATE)' $(RESET4_DIR)/run.log; \
+	last=$$(grep -v -E '^\s*$$' $(RESET4_DIR)/run.log | tail -1); \
+	[ $$code = 0 ] && [ "$$last" = "RESET 4STATE PASS" ] && ! grep -q '^ERROR' $(RESET4_DIR)/run.log \
+	  || { echo "reset-4state: FAIL, exit $$code"; exit 1; }
+
+# A copy of the fill check whose owed credits lose their reset must fail,
+# first on fill_credit, through the bench's check and not a build error.
+reset-4state-case: $(BUILD)/sim/files.f tb/reset_4state_tb.sv
+	@mkdir -p $(RESET4_DIR)/case
+	sed 's/if (in_reset || (credits_due/if ((credits_due/' rtl/l1d_fill_check.sv \
+	  > $(RESET4_DIR)/case/l1d_fill_check.sv
+	! cmp -s rtl/l1d_fill_check.sv $(RESET4_DIR)/case/l1d_fill_check.sv
+	sed 's|^rtl/l1d_fill_check.sv$$|$(RESET4_DIR)/case/l1d_fill_check.sv|' $(BUILD)/sim/files.f \
+	  > $(RESET4_DIR)/case/files.f
+	grep -qx '$(RESET4_DIR)/case/l1d_fill_check.sv' $(RESET4_DIR)/case/files.f
+	@$(RESET4_SIM) --cache $(RESET4_DIR)/case/cache -f $(RESET4_DIR)/case/files.f tb/reset_4state_tb.sv \
+	  > $(RESET4_DIR)/case/run.log 2>&1; code=$$?; \
+	grep -E '^(ERROR|served|RESET 4STATE)' $(RESET4_DIR)/case/run.log | head -5; \
+	[ $$code = 1 ] && grep -q 'RESET 4STATE FAIL' $(RESET4_DIR)/case/run.log \
+	  && grep -m1 '^ERROR' $(RESET4_DIR)/case/run.log | grep -q ': fill_credit is x$$' \
+	  && echo "reset-4state-case: failure seen on fill_credit" \
+	  || { echo "reset-4state-case: NOT SEEN, exit $$code"; exit 1; }
