@@ -96,9 +96,11 @@ First review
      - low
      - The memory model returns the old word; the specification states it as
        the memory assumption.
-     - the memory model; the random runs mix loads and stores to resident
-       rows, but no directed case of a load and a store to one row in the
-       same and the next cycle exists yet
+     - ``+test=conflicts``: a store with its hit bit to each memory's row
+       and three loads of that row, the store two cycles before to two
+       cycles after the loads, and a train of six stores with loads every
+       cycle, all against the reference model. A copy of the memory model
+       that returns the new word fails exactly the same-cycle cases.
 
 Second review
 -------------

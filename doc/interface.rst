@@ -293,8 +293,8 @@ Buffers
 -------
 
 The block holds ``NUM_FILL_BUFFERS`` fill buffers (IDs 0 to
-``NUM_FILL_BUFFERS-1``, 16 in this build) and eight line buffers (the next
-eight IDs, 16 to 23 in this build). Each buffer holds one 64-byte line with a
+``NUM_FILL_BUFFERS-1``, 20 in this build) and eight line buffers (the next
+eight IDs, 20 to 27 in this build). Each buffer holds one 64-byte line with a
 valid bit per byte, and its line address, set and way. A buffer is free, or
 holds one of these roles:
 
@@ -515,7 +515,7 @@ Addr    Name        Access  Fields
 1       STATUS      RW1C    sticky errors: ``[0]`` alloc_conflict,
                             ``[1]`` store_drop, ``[2]`` fill_drop,
                             ``[3]`` stream_castout; a 1 written clears the bit
-2       BUFFERS     RO      ``[23:0]`` one bit per buffer ID, set while the
+2       BUFFERS     RO      ``[27:0]`` one bit per buffer ID, set while the
                             buffer is allocated, a complete streaming
                             line waiting for reuse included
 3       FORCED      RO      ``[15:0]`` forced installs, ``[31:16]`` forced

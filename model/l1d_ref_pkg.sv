@@ -1,7 +1,13 @@
+// The sizing parameter, as in rtl/l1d_pkg.sv: the bench follows the define
+// that the design is built with, and the same default when compiled alone.
+`ifndef L1D_NUM_FILL_BUFFERS
+`define L1D_NUM_FILL_BUFFERS 20
+`endif
+
 package l1d_ref_pkg;
 
   // SIZES
-  localparam int NUM_FILL_BUFFERS = 16;
+  localparam int NUM_FILL_BUFFERS = `L1D_NUM_FILL_BUFFERS;  // legal 12 to 20
   localparam int NUM_LINE_BUFFERS = 8;
   localparam int NUM_BUFFERS = NUM_FILL_BUFFERS + NUM_LINE_BUFFERS;
   localparam int NUM_WAYS = 12;
@@ -1152,8 +1158,8 @@ package l1d_ref_pkg;
     endfunction
 
     // BUFFERS read over [first, last]: bits that must be set and bits that must be clear.
-    function void buffers_expected(longint first, longint last, output logic [23:0] must_set,
-                                   output logic [23:0] must_clear);
+    function void buffers_expected(longint first, longint last, output logic [NUM_BUFFERS-1:0] must_set,
+                                   output logic [NUM_BUFFERS-1:0] must_clear);
       must_set = '0;
       must_clear = '0;
       for (int id = 0; id < NUM_BUFFERS; id++) begin

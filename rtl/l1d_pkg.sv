@@ -1,7 +1,7 @@
 // Sizes and helpers shared by the top and the slice.
 
 `ifndef L1D_NUM_FILL_BUFFERS
-`define L1D_NUM_FILL_BUFFERS 16
+`define L1D_NUM_FILL_BUFFERS 20
 `endif
 
 package l1d_pkg;

@@ -619,8 +619,8 @@ module gairdner_l1d_tb;
 
   function automatic void check_register(reg_access_t access);
     logic [31:0] value;
-    logic [23:0] must_set;
-    logic [23:0] must_clear;
+    logic [NUM_BUFFERS-1:0] must_set;
+    logic [NUM_BUFFERS-1:0] must_clear;
     if (access.we) begin
       if (access.addr == REG_CONTROL)
         model.write_control(access.ack, access.wdata);
@@ -652,10 +652,11 @@ module gairdner_l1d_tb;
       end
       REG_BUFFERS: begin
         model.buffers_expected(access.start - 1, access.ack, must_set, must_clear);
-        if (value[31:24] !== '0)
-          fail($sformatf("BUFFERS reads %h, with bits above 23 set", value));
-        if ((value[23:0] & must_set) !== must_set || (value[23:0] & must_clear) !== 24'd0)
-          fail($sformatf("BUFFERS reads %h, expected set %h and clear %h", value[23:0], must_set, must_clear));
+        if ((value >> NUM_BUFFERS) !== '0)
+          fail($sformatf("BUFFERS reads %h, with bits above %0d set", value, NUM_BUFFERS - 1));
+        if ((value[NUM_BUFFERS-1:0] & must_set) !== must_set || (value[NUM_BUFFERS-1:0] & must_clear) !== '0)
+          fail($sformatf("BUFFERS reads %h, expected set %h and clear %h", value[NUM_BUFFERS-1:0], must_set,
+                         must_clear));
       end
       REG_FORCED: begin
         // nothing can have been forced this soon after reset
@@ -1454,6 +1455,114 @@ module gairdner_l1d_tb;
     window_loads = 0;
   endfunction
 
+  // SAME ROW, SAME EDGE (review finding R9)
+  // A store with hit into the array and loads of the same row of the same
+  // memory: the store in the loads' cycle, before it and after it, then a
+  // store in every cycle with loads in every cycle around them, in each of
+  // the six memories. A load sees a store accepted in an earlier cycle and
+  // not one accepted in its own or a later cycle; the model gives the data.
+  // Every store changes every byte it writes, and writes at least one byte
+  // of every column, so each load's data shows whether it saw the store.
+  task automatic same_row_cases();
+    line_t rows [6];
+    line_t lines [$];
+    int ways [$];
+    int cases;
+    int seeing;
+    int not_seeing;
+    int train_stores;
+    int errors_before;
+    longint presented_before;
+    longint served_before;
+
+    for (int m = 0; m < 6; m++) begin
+      rows[m] = make_line(3, 26 + m, m / 3);
+      lines.push_back(rows[m]);
+      ways.push_back(4 * (m % 3) + m % 4);
+    end
+    install_lines(lines, ways);
+    tick(4);
+    cases = 0;
+    seeing = 0;
+    not_seeing = 0;
+    train_stores = 0;
+    errors_before = errors;
+    presented_before = loads_presented;
+    served_before = loads_served;
+
+    // one store, its cycle s against the loads' cycle t
+    for (int m = 0; m < 6; m++) begin
+      for (int d = -2; d <= 2; d++) begin
+        longint t;
+        longint s;
+        bit half;
+        logic [31:0] mask;
+        line_data_t old_line;
+        logic [127:0] old_data;
+        t = cycle + 4;
+        s = t + d;
+        half = (m + d + 2) % 2;
+        mask = (d + 2) % 2 ? '1 : rng.next() | 32'h0101_0101;
+        old_line = model.true_line(rows[m]);
+        old_data = model.load_data(byte_addr(rows[m], 32 * half), 4'd15, '0);
+        start_store(rows[m], half, mask, ~old_line[256*half +: 256], s);
+        while (cycle + 1 <= (s > t ? s : t)) begin
+          if (cycle + 1 == t) begin
+            load_at(0, rows[m], 32 * half, 15);
+            load_at(1, rows[m], 32 * half + 16, 15);
+            load_at(2, rows[m], 32 * half + 8, 15);
+          end
+          step();
+        end
+        if (store_accepted_at != s)
+          fail($sformatf("R9 case: store planned for cycle %0d accepted in cycle %0d", s, store_accepted_at));
+        if (model.load_data(byte_addr(rows[m], 32 * half), 4'd15, '0) === old_data)
+          fail("bench: R9 case store leaves the loaded bytes as they were");
+        cases++;
+        if (d < 0)
+          seeing += 3;
+        else
+          not_seeing += 3;
+      end
+    end
+
+    // a store in each of six cycles, loads in every cycle from two before
+    // the first store to two after the last
+    for (int m = 0; m < 6; m++) begin
+      longint first;
+      bit half;
+      half = m % 2;
+      first = cycle + 2;
+      while (cycle + 1 <= first + 8) begin
+        longint c;
+        c = cycle + 1;
+        if (c >= first + 1 && c <= first + 6) begin
+          line_data_t now_line;
+          if (store_want)
+            fail($sformatf("R9 case: store for cycle %0d still waiting", c - 1));
+          now_line = model.true_line(rows[m]);
+          start_store(rows[m], half, rng.next() | 32'h0101_0101, ~now_line[256*half +: 256], c);
+          train_stores++;
+        end
+        load_at(0, rows[m], 32 * half + 8 * (c % 3), 15);
+        load_at(1, rows[m], 32 * half + 16, 15);
+        load_at(2, rows[m], 32 * half + 4 * (c % 5), 11);
+        step();
+      end
+      if (store_accepted_at != first + 6)
+        fail($sformatf("R9 case: last store of the train accepted in cycle %0d, planned %0d", store_accepted_at,
+                       first + 6));
+    end
+    tick(LOAD_LATENCY + 1);
+    if (loads_served - served_before != loads_presented - presented_before)
+      fail($sformatf("R9 case: %0d of %0d loads served", loads_served - served_before,
+                     loads_presented - presented_before));
+    if (errors != errors_before)
+      fail($sformatf("R9 case: %0d errors above", errors - errors_before));
+    $display("REPORT r9_same_row cases %0d loads %0d (%0d after the store, %0d with or before it) train_stores %0d",
+             cases, loads_presented - presented_before, seeing, not_seeing, train_stores);
+  endtask
+
   // RUN: CONFLICTS
   task automatic run_conflicts();
     line_t lines [$];
@@ -1468,6 +1577,8 @@ module gairdner_l1d_tb;
     int fill;
     int line_buffer;
     buffer_record castout;
+
+    same_row_cases();
 
     // PORT CONFLICTS
     x = make_line(1, 3, 0);
@@ -1560,6 +1671,38 @@ module gairdner_l1d_tb;
       if (latest[15:0] != prior[15:0] + 16'd1)
         fail($sformatf("memory %0d: forced installs went from %0d to %0d, expected one more", memory,
                        prior[15:0], latest[15:0]));
+
+      // memory kept busy only by line B of a crossing load, on one port a
+      // memory: line A lies in the other bank, line B is neighbours[0]
+      begin
+        int port;
+        line_t line_a;
+        line_t replaced;
+        port = memory % 3;
+        line_a = bank ? make_line(8 + group, 1, 0) : make_line(8 + group, 0, 1);
+        if (!model.resident.exists(line_a))
+          install(line_a, 4 * group + 3);
+        replaced = make_line(11 + group, 3, bank);
+        store(replaced, memory % 2, '1, rng.wide());
+        reg_read(REG_FORCED, prior);
+        probe_at(port, line_a, 56, 15);
+        tick(2);
+        missed = misses_on[port];
+        alloc(make_line(4 + group, 3, bank), 4 * group + 2, 0, fill, line_buffer);
+        castout = record_of(line_buffer);
+        tick(24);
+        probes_off();
+        tick(LOAD_LATENCY + 1);
+        missed = misses_on[port] - missed;
+        wait_done(castout);
+        wait_idle();
+        reg_read(REG_FORCED, latest);
+        if (latest[31:16] != prior[31:16] + 16'd1)
+          fail($sformatf("memory %0d, line B on port %0d: forced victim reads went from %0d to %0d, expected one more",
+                         memory, port, prior[31:16], latest[31:16]));
+        if (missed == 0)
+          fail($sformatf("memory %0d, line B on port %0d: the forced victim read made no load miss", memory, port));
+      end
     end
 
     // two free cycles
@@ -1859,18 +2002,18 @@ module gairdner_l1d_tb;
 
     // store and beat on every fill buffer, five timings each
     for (int round = 0; round < 5; round++) begin
-      line_t lines [16];
-      buffer_record records [16];
+      line_t lines [NUM_FILL_BUFFERS];
+      buffer_record records [NUM_FILL_BUFFERS];
       wait_idle();
       tick(FILL_FREE_DELAY + 1);
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
         lines[i] = make_line(11 + round, i, (i + round) % 2);
         alloc(lines[i], 4 + round, 0, fill, line_buffer);
         records[i] = record_of(fill);
         l2.hold[fill][0] = 1;
         l2.hold[fill][1] = 1;
       end
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
         longint store_at;
         int half;
         int id;
@@ -1886,10 +2029,10 @@ module gairdner_l1d_tb;
         while (store_want || cycle < store_at + 3)
           step();
       end
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < NUM_FILL_BUFFERS; i++)
         wait_done(records[i]);
       tick(2);
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
         load_at(0, lines[i], 0, 15);
         load_at(1, lines[i], 20, 15);
         load_at(2, lines[i], 48, 15);
@@ -2211,6 +2354,41 @@ module gairdner_l1d_tb;
     wait_done(record_of(line_buffer));
     wait_done(record_of(fill));
     tick(6);
+    probes_off();
+
+    // every line buffer reused in turn: the new streams' beats are held, so
+    // that each reuse takes the next ID, and the old line is loaded in all
+    // eight columns in the cycles up to the reuse and after it
+    wait_idle();
+    tick(LINE_FREE_DELAY + 1);
+    for (int i = 0; i < NUM_LINE_BUFFERS; i++)
+      alloc(make_line(13, i, i % 2), 0, 1, fill, line_buffer);
+    wait_idle();
+    tick(LINE_FREE_DELAY + 1);
+    l2.hold_all = 1;
+    for (int k = 0; k < NUM_LINE_BUFFERS; k++) begin
+      int id;
+      id = NUM_FILL_BUFFERS + k;
+      record = record_of(id);
+      if (record == null) begin
+        fail($sformatf("bench: line buffer %0d holds nothing before its reuse", id));
+        break;
+      end
+      old_line = record.line;
+      for (int j = 0; j < 6; j++) begin
+        for (int p = 0; p < 3; p++)
+          load_at(p, old_line, 16 * ((p + j) % 4), 15);
+        if (j == 3)
+          start_alloc(make_line(12, 20 + k, k % 2), 0, 1);
+        step();
+      end
+      while (alloc_want)
+        step();
+      if (alloc_line_id != id)
+        fail($sformatf("bench: reuse %0d took line buffer %0d, expected %0d", k, alloc_line_id, id));
+    end
+    tick(LOAD_LATENCY);
+    l2.hold_all = 0;
     drain();
   endtask
 
@@ -2516,6 +2694,21 @@ module gairdner_l1d_tb;
     reg_write(REG_STATUS, 32'h0000_0004);
     reg_read(REG_STATUS, value);
 
+    // a beat that no buffer awaits, for every ID and each beat number
+    wait_idle();
+    tick(FILL_FREE_DELAY + 1);
+    for (int id = 0; id < NUM_BUFFERS; id++)
+      for (int b = 0; b < 2; b++) begin
+        odd_beat_want = 1;
+        odd_beat_id = id;
+        odd_beat_beat = b[0];
+        while (odd_beat_want)
+          step();
+        tick(6);
+        reg_read(REG_STATUS, value);
+        reg_write(REG_STATUS, 32'h0000_0004);
+      end
+
     // three buffers of one line, cancelled by one drop
     begin
       line_t twin;
@@ -2619,14 +2812,17 @@ module gairdner_l1d_tb;
       tick(6);
       reg_read(REG_STATUS, value);
       reg_write(REG_STATUS, 32'h0000_0004);
-      odd_beat_want = 1;
-      odd_beat_id = 27;
-      odd_beat_beat = 1;
-      while (odd_beat_want)
-        step();
-      tick(6);
-      reg_read(REG_STATUS, value);
-      reg_write(REG_STATUS, 32'h0000_0004);
+      // the first ID past the last line buffer, and the last ID of the field
+      for (int k = 0; k < 2; k++) begin
+        odd_beat_want = 1;
+        odd_beat_id = k == 0 ? NUM_BUFFERS : 31;
+        odd_beat_beat = 1;
+        while (odd_beat_want)
+          step();
+        tick(6);
+        reg_read(REG_STATUS, value);
+        reg_write(REG_STATUS, 32'h0000_0004);
+      end
       wait_done(castout);
       probes_off();
       wait_idle();
@@ -2696,20 +2892,22 @@ module gairdner_l1d_tb;
 
   // RUN: ALLBUSY
   // Every buffer ID is taken at once, and each one then merges stores, serves
-  // partly valid lines and takes its beats in turn.
+  // partly valid lines and takes its beats in turn. The last NUM_LINE_BUFFERS
+  // fill requests cast out, so that they take every line buffer too.
   task automatic run_allbusy();
     line_t lines [$];
     int ways [$];
-    line_t filled [16];
-    line_t victims [8];
-    buffer_record records [16];
-    buffer_record castouts [8];
+    localparam int PLAIN = NUM_FILL_BUFFERS - NUM_LINE_BUFFERS;
+    line_t filled [NUM_FILL_BUFFERS];
+    line_t victims [NUM_LINE_BUFFERS];
+    buffer_record records [NUM_FILL_BUFFERS];
+    buffer_record castouts [NUM_LINE_BUFFERS];
     int fill;
     int line_buffer;
     logic [31:0] value;
     longint asked;
 
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < NUM_LINE_BUFFERS; i++) begin
       victims[i] = make_line(1, i, 0);
       lines.push_back(victims[i]);
       ways.push_back(0);
@@ -2720,14 +2918,14 @@ module gairdner_l1d_tb;
 
     // every buffer taken
     ev_hold_until = cycle + 100000;
-    for (int i = 0; i < 16; i++) begin
-      filled[i] = i < 8 ? make_line(2, 8 + i, 1) : make_line(3, i - 8, 0);
+    for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
+      filled[i] = i < PLAIN ? make_line(2, 8 + i, 1) : make_line(3, i - PLAIN, 0);
       alloc(filled[i], 0, 0, fill, line_buffer);
       records[i] = record_of(fill);
       l2.hold[fill][0] = 1;
       l2.hold[fill][1] = 1;
-      if (i >= 8)
-        castouts[i - 8] = record_of(line_buffer);
+      if (i >= PLAIN)
+        castouts[i - PLAIN] = record_of(line_buffer);
     end
     tick(4);
     if (s_mq_ready)
@@ -2735,11 +2933,11 @@ module gairdner_l1d_tb;
     reg_read(REG_BUFFERS, value);
 
     // a store into each fill buffer
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
       store(filled[i], i % 2, 32'h0000_ffff << (i % 4 * 4), rng.wide());
       load_at(0, filled[i], 32 * (i % 2) + i % 4 * 4, 15);
       load_at(1, filled[i], 32 * (i % 2) + i % 4 * 4 + 8, 15);
-      load_at(2, victims[i % 8], 8 * (i % 7), 15);
+      load_at(2, victims[i % NUM_LINE_BUFFERS], 8 * (i % 7), 15);
     end
     tick(LOAD_LATENCY);
 
@@ -2757,7 +2955,7 @@ module gairdner_l1d_tb;
     end
 
     // beats buffer by buffer, each beat moved around a store to its half
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < NUM_FILL_BUFFERS; i++) begin
       longint store_at [2];
       int id;
       bit dropped;
@@ -2787,14 +2985,14 @@ module gairdner_l1d_tb;
     tick(8);
 
     // castout buffers serve their victims, then the evictions go
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < NUM_LINE_BUFFERS; i++)
       load_at(i % 3, victims[i], 8 * i, 15);
     step();
     ev_hold_until = cycle + 10;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < NUM_LINE_BUFFERS; i++)
       wait_done(castouts[i]);
     wait_idle();
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < NUM_FILL_BUFFERS; i++)
       if (records[i].drop_at == NEVER)
         loads_once(filled[i], 0, 15, filled[i], 20, 15, filled[i], 50, 13);
     reg_read(REG_BUFFERS, value);
@@ -2814,6 +3012,72 @@ module gairdner_l1d_tb;
       load_at(2, filled[i], 24, 15);
       l2.hold[castouts[i].id][1] = 0;
       tick(2);
+    end
+
+    // EVERY ID: EVERY COLUMN ON EVERY PORT, AND DROPS BIT BY BIT
+    // Each fill buffer is made fully valid by two stores with its beats held,
+    // and each line buffer holds a complete stream. Every ID serves loads of
+    // all eight columns on all three ports. Then drops of its line with one
+    // address bit inverted leave it matching, and the drop of the line itself
+    // stops it. The lines' sets and banks form an even-parity code, so no
+    // such drop names another held line.
+    begin
+      line_t held [NUM_BUFFERS];
+      wait_idle();
+      tick(FILL_FREE_DELAY + 1);
+      for (int e = 0; e < NUM_BUFFERS; e++)
+        held[e] = make_line(6, e, $countones(e) % 2);
+      // streams first: a request needs a free fill buffer too
+      for (int j = 0; j < NUM_LINE_BUFFERS; j++) begin
+        alloc(held[NUM_FILL_BUFFERS + j], 0, 1, fill, line_buffer);
+        l2.hold[line_buffer][0] = 1;
+        l2.hold[line_buffer][1] = 1;
+        if (line_buffer != NUM_FILL_BUFFERS + j)
+          fail($sformatf("bench: line buffer %0d allocated, expected %0d", line_buffer, NUM_FILL_BUFFERS + j));
+      end
+      for (int j = NUM_FILL_BUFFERS; j < NUM_BUFFERS; j++) begin
+        l2.hold[j][0] = 0;
+        l2.hold[j][1] = 0;
+      end
+      for (int j = 0; j < NUM_LINE_BUFFERS; j++)
+        wait_done(record_of(NUM_FILL_BUFFERS + j));
+      for (int e = 0; e < NUM_FILL_BUFFERS; e++) begin
+        alloc(held[e], 2, 0, fill, line_buffer);
+        if (fill != e)
+          fail($sformatf("bench: fill buffer %0d allocated, expected %0d", fill, e));
+        l2.hold[fill][0] = 1;
+        l2.hold[fill][1] = 1;
+        store(held[e], 0, '1, rng.wide());
+        store(held[e], 1, '1, rng.wide());
+      end
+
+      for (int e = 0; e < NUM_BUFFERS; e++)
+        for (int q = 0; q < 4; q++) begin
+          for (int p = 0; p < 3; p++) begin
+            int turn;
+            turn = (q + p) % 4;
+            load_at(p, held[e], 16 * turn + e % 8, turn == 3 ? 15 - e % 8 : 15);
+          end
+          step();
+        end
+
+      for (int e = 0; e < NUM_BUFFERS; e++) begin
+        for (int b = 0; b <= $bits(line_t); b++) begin
+          while (drop_want)
+            step();
+          start_drop(b < $bits(line_t) ? held[e] ^ (line_t'(1) << b) : held[e]);
+          load_at(b % 3, held[e], 8 * (b % 7), 15);
+          step();
+        end
+        load_at(0, held[e], 0, 15);
+        load_at(1, held[e], 24, 15);
+        load_at(2, held[e], 48, 15);
+        step();
+      end
+      for (int e = 0; e < NUM_FILL_BUFFERS; e++) begin
+        l2.hold[e][0] = 0;
+        l2.hold[e][1] = 0;
+      end
     end
     drain();
   endtask
@@ -2932,6 +3196,9 @@ module gairdner_l1d_tb;
     for (int i = 0; i < 16; i++)
       pages[i] = 28'(rng.next()) & 28'hfff_fff0 | 28'(i);
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    if (NUM_FILL_BUFFERS != l1d_pkg::NUM_FILL_BUFFERS)
+      fail($sformatf("bench: model built for %0d fill buffers, design for %0d", NUM_FILL_BUFFERS,
+                     l1d_pkg::NUM_FILL_BUFFERS));
 
     rst_level = 0;
     tick(8);

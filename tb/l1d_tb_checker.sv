@@ -1,4 +1,6 @@
-module l1d_tb_checker (
+module l1d_tb_checker
+  import l1d_ref_pkg::NUM_BUFFERS;
+(
   input logic clk,
   input logic checking,
   input logic in_reset,
@@ -37,7 +39,7 @@ module l1d_tb_checker (
     else $error("unknown value on a valid, ready, credit or ack output");
 
   assert property (@(posedge clk) disable iff (!checking)
-    mq_done_valid |-> !$isunknown(mq_done_id) && mq_done_id < 5'd24)
+    mq_done_valid |-> !$isunknown(mq_done_id) && int'(mq_done_id) < NUM_BUFFERS)
     else $error("mq_done_id %0d is no buffer", mq_done_id);
 
   assert property (@(posedge clk) disable iff (!checking)
