@@ -167,12 +167,19 @@ module l1d_evict_port
 
   assign landing_addr = line_address[landing_line];
 
-  // SKID REGISTER
+  // SKID AND OUTPUT REGISTERS
+  // The data registers of each 8-byte lane have clock gates of their own,
+  // beside the pair of slices that the lane serves. The address, beat and
+  // line registers share one gate of each kind.
   logic         skid_clk;
-  logic [255:0] skid_data;
   logic [39:6]  skid_addr;
   logic         skid_beat;
   logic [2:0]   skid_line;
+  logic         out_clk;
+  logic [2:0]   out_line;
+  logic         take_out;
+
+  assign take_out = take_skid || capture_out;
 
   l1d_clock_gate u_skid_gate (
     .clk         (clk),
@@ -181,33 +188,58 @@ module l1d_evict_port
     .gclk        (skid_clk)
   );
 
+  l1d_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (take_out),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
   always_ff @(posedge skid_clk) begin
-    skid_data <= landing_data;
     skid_addr <= landing_addr;
     skid_beat <= landing_beat[0];
     skid_line <= landing_line;
   end
-
-  // OUTPUT REGISTER
-  logic       out_clk;
-  logic [2:0] out_line;
-
-  l1d_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (take_skid || capture_out),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
 
   always_ff @(posedge clk) begin
     ev_valid <= rst_n_stage2 && !in_reset && out_valid_for[ev_ready];
   end
 
   always_ff @(posedge out_clk) begin
-    ev_data <= take_skid ? skid_data : landing_data;
     ev_addr <= take_skid ? skid_addr : landing_addr;
     ev_beat <= take_skid ? skid_beat : landing_beat[0];
     out_line <= take_skid ? skid_line : landing_line;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_data_lane
+    logic        skid_data_clk;
+    logic        out_data_clk;
+    logic [63:0] skid_q;
+    logic [63:0] out_q;
+
+    l1d_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (capture_skid),
+      .test_enable (scan_en),
+      .gclk        (skid_data_clk)
+    );
+
+    l1d_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (take_out),
+      .test_enable (scan_en),
+      .gclk        (out_data_clk)
+    );
+
+    always_ff @(posedge skid_data_clk) begin
+      skid_q <= landing_data[64*lane +: 64];
+    end
+
+    always_ff @(posedge out_data_clk) begin
+      out_q <= take_skid ? skid_q : landing_data[64*lane +: 64];
+    end
+
+    assign ev_data[64*lane +: 64] = out_q;
   end
 
   // COMPLETION

@@ -65,7 +65,6 @@ module l1d_store_route
   logic [39:5] addr_q;
   logic        hit_q;
   logic [3:0]  way_q;
-  logic        data_clk;
 
   always_ff @(posedge clk) begin
     valid_q <= accept;
@@ -74,16 +73,28 @@ module l1d_store_route
     way_q <= st_way;
   end
 
-  l1d_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
+  // STORE DATA
+  // One clock gate for each 8-byte lane, so that a lane's registers and gate
+  // stay beside the pair of slices that the lane serves.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_data_lane
+    logic        data_clk;
+    logic [7:0]  mask_q;
+    logic [63:0] data_q;
 
-  always_ff @(posedge data_clk) begin
-    slice_mask <= st_mask;
-    slice_data <= st_data;
+    l1d_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (accept),
+      .test_enable (scan_en),
+      .gclk        (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      mask_q <= st_mask[8*lane +: 8];
+      data_q <= st_data[64*lane +: 64];
+    end
+
+    assign slice_mask[8*lane +: 8] = mask_q;
+    assign slice_data[64*lane +: 64] = data_q;
   end
 
   // FILL BUFFER MATCH
