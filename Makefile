@@ -1,19 +1,21 @@
 # GAIRDNER-L1D build
 #
-# make test      what CI runs: sign-off of sources, bench and mutants, the slice to global placement, early checks
+# make test      what CI runs: sign-off of sources, bench, mutants and coverage, the slice to global placement, early checks
 # make sim       the bench alone, every run
 # make model     protocol models (outside CI)
+# make signoff   every level to GDS, the sign-off command and the project's own checks
 
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
-NUM_FILL_BUFFERS ?= 16
-CI_CHECKS ?= lock,design,bench,mutants
+NUM_FILL_BUFFERS ?= 20
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: all test model sim clean
+.PHONY: all test model sim clean signoff
 all: test
 
 include tools/tools.mk
+include tb/scan/scan.mk
 include tools/sim.mk
 include tb/tb.mk
 include model/model.mk
@@ -31,7 +33,24 @@ test: tools-present ci-function-l1d_slice ci-function-gairdner_l1d ci-flow
 ci-function-l1d_slice ci-function-gairdner_l1d: ci-function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$*
 
-ci-flow: check-floorplan-slice check-floorplan-case eqcheck-placed-slice early-placed-slice slice-views early-gairdner_l1d
+ci-flow: check-floorplan-slice check-floorplan-case equivalence-placed-slice early-placed-slice slice-views early-gairdner_l1d
+
+# RELEASE
+# Every level from the RTL to GDS, the top laid out over the routed slice's
+# views, then the sign-off command on each level and the project's own checks.
+# A failing step does not stop the others, and the exit status is theirs.
+.PHONY: release-layout release-checks
+signoff:
+	$(MAKE) release-layout SLICE_VIEW_STAGE=6_final
+	status=0; \
+	signoff run signoff/l1d_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/gairdner_l1d.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k release-checks SLICE_VIEW_STAGE=6_final || status=1; \
+	exit $$status
+
+release-layout: final-slice slice-views final-top
+
+release-checks: check-final flat-timing scan-shift-slice scan-shift-top reset-4state
 
 clean:
 	rm -rf $(BUILD)/*

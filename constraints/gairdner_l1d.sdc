@@ -43,16 +43,34 @@ set_output_delay {*}$outside -max 590 [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$outside -max 590 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 590 [get_ports {scan_out*}]
 
+# HOLD AGAINST THE FLAT MEAN
+# Flat timing counts the slices' registers in the mean clock arrival. At the
+# fast corner that mean lies up to 20 ps later than the top's own, because
+# the slices' trees and the top's scale differently, and outputs and the
+# inputs that run straight into the slices lose that much hold. The layout
+# gives them 25 ps more.
+set_input_delay {*}$outside -min -25 [get_ports {fill_id* fill_beat fill_data* scan_in*}]
+set_output_delay {*}$outside -min -25 [all_outputs]
+
 # SLICE INPUT BUDGETS
 # A slice's timing view asks only for the setup of its own first stage, so
 # the layout would give the top the slice's share of the cycle. Paths into
 # the slices are held to each pin group's budget less 30 ps, which is kept
-# for the clock skew between the two levels. The budgets count from the mean
-# clock arrival at the registers, which the arrival at a pin includes. Layout
-# only: sign-off times these paths by the slice's view, and flat timing
-# across both levels.
+# for the clock skew between the two levels. The delays leave out clock
+# latency, since a slice pin's check would otherwise add the latency of its
+# capture clock. The budgets count from the mean clock arrival, which the
+# input delays of the ports include, so paths from ports get it added back.
+# Layout only: sign-off times these paths by the slice's view, and flat
+# timing across both levels.
 set latency [mean_clock_arrival clk slow]
-set_max_delay [expr { $latency + 720 }] -to [get_pins {u_slice*/req_* u_slice*/hit_* u_slice*/st_valid u_slice*/st_half u_slice*/st_bank u_slice*/st_set* u_slice*/st_mask* u_slice*/st_data* u_slice*/alloc_* u_slice*/evr_id* u_slice*/rst_n}]
-set_max_delay [expr { $latency + 920 }] -to [get_pins {u_slice*/st_array u_slice*/st_way* u_slice*/st_buffer* u_slice*/inst_* u_slice*/vic_*}]
-set_max_delay [expr { $latency + 670 }] -to [get_pins u_slice*/fill_write]
-set_max_delay [expr { $latency + 820 }] -to [get_pins {u_slice*/fill_id* u_slice*/fill_beat u_slice*/fill_data*}]
+set slice_inputs {
+  720 {req_* hit_* st_valid st_half st_bank st_set* st_mask* st_data* alloc_* evr_id* rst_n}
+  920 {st_array st_way* st_buffer* inst_* vic_*}
+  670 {fill_write}
+  820 {fill_id* fill_beat fill_data*}
+}
+foreach {budget names} $slice_inputs {
+  set pins [get_pins [lmap name $names { string cat u_slice*/ $name }]]
+  set_max_delay -ignore_clock_latency $budget -from [all_registers] -to $pins
+  set_max_delay -ignore_clock_latency [expr { $budget + $latency }] -from [all_inputs -no_clocks] -to $pins
+}

@@ -368,9 +368,10 @@ The vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9
 one of 0.114 um, because the default arrays break the kit's cut spacing
 there. The same M6 to M7 pitch joins the top's M7 straps to the slices' pins.
 
-The drops below are hand estimates at the slow corner's 0.63 V, where the 3%
-limit is 18.9 mV, shared as 0.5% (3.15 mV) in the slice and 2.5% (15.75 mV)
-in the top. We plan for 20 mW a slice (1.5 mW for each memory and about
+The 3% limit is shared as 0.5% in the slice and 2.5% in the top. Sign-off
+measures each drop as a share of the 0.7 V supply. We hold the hand
+estimates below to the same shares of the slow corner's 0.63 V (3.15 mV and
+15.75 mV), which is the stricter reading. We plan for 20 mW a slice (1.5 mW for each memory and about
 8 mW of logic and clock tree, rounded up) and 12 mW for the top's own logic,
 172 mW in all.
 

@@ -8,7 +8,7 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design gairdner_l1d
 
 read_spef $::env(FLAT_TOP_SPEF)
-foreach slice [get_cells u_slice*] {
+foreach slice [get_cells -filter "ref_name == l1d_slice" *] {
   read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
 }
 

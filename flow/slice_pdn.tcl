@@ -18,7 +18,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MEMORY GRID
-# The memories' rails run along M4 under the M5 straps.
+# The memories' rails run along M4 the whole width of a memory and are fed
+# from M5. The core's straps at 5.4 um leave some memories a single pair over
+# them, and the drop along the rails then broke the slice's share, so each
+# memory gets its own M5 straps at half that pitch.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo 1.0
+add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch [expr { $pitch / 2 }] \
+  -offset [expr { $pitch / 4 }]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

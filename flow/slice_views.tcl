@@ -20,11 +20,11 @@ read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# A routed slice is extracted and its clock tree propagated. A placed one has
-# no tree and is estimated from its placement.
+# A routed slice takes the parasitics that its final report extracted, and
+# its clock tree is propagated. A placed one has no tree and is estimated from
+# its placement.
 if { $stage eq "6_final" } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement

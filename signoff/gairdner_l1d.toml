@@ -1,4 +1,4 @@
-include = "signoff/gairdner_l1d.limits.toml"
+include = ["signoff/gairdner_l1d.limits.toml", "signoff/gairdner_l1d.bumps.toml"]
 design = "design.json"
 
 [files]

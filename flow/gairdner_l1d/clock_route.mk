@@ -1,5 +1,10 @@
 # CLOCK TREE
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder's own tree from the west port, balanced against the slice
+# views' insertion delay. Its skew is bounded, since the builder otherwise
+# spends skew on timing and left the eviction registers behind their gates
+# 90 ps after the mean, which broke the port paths at sign-off's 30 ps.
+export CTS_ARGS = -sink_clustering_enable -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/gairdner_l1d.sdc
