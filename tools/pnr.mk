@@ -14,8 +14,9 @@ PLACE_SCRIPTS = $(filter-out $(ROUTE_SCRIPTS) $(addprefix flow/,band_vias.tcl gl
   picture.tcl write_def.tcl write_netlist.tcl),$(wildcard flow/*.tcl))
 
 # The synthesized netlist and the SDC stand in for the flow's own synthesis:
-# make gets both results as old (-o), and a new netlist removes 1_synth.odb so
-# that every stage after it is made again.
+# make gets both results as old (-o), and a changed netlist or SDC removes
+# 1_synth.odb so that every stage after it is made again. Files that are
+# rewritten with the same content restart nothing.
 define pnr_level
 $(1)_CONFIG = $(abspath flow/$(1)/config.mk)
 $(1)_WORK = $(PNR_WORK)/$(1)
@@ -28,9 +29,8 @@ $(1)_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC)
 	mkdir -p $$(@D)
-	cp $$($(1)_NETLIST) $$@
-	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
-	rm -f $$(@D)/1_synth.odb
+	cmp -s $$($(1)_NETLIST) $$@ && cmp -s $$($(1)_SDC) $$(@D)/1_2_yosys.sdc || { \
+	  cp $$($(1)_NETLIST) $$@; cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc; rm -f $$(@D)/1_synth.odb; }
 
 # Hooks that the flow does not list as inputs of a stage restart it here.
 $$($(1)_RESULTS)/floorplan.inputs: $$($(1)_CONFIG) flow/pin_groups.tcl flow/scan_swap.tcl $(5)
@@ -137,8 +137,8 @@ $(l1d_slice_WORK)/placed.v: $(l1d_slice_RESULTS)/3_place.odb flow/write_netlist.
 	NETLIST_INPUT=$< NETLIST_OUTPUT=$@ taskset -c $(CORES) $(LAYPNR) -exit flow/write_netlist.tcl
 
 # PLACED SLICE
-.PHONY: eqcheck-placed-slice early-placed-slice
-eqcheck-placed-slice: $(l1d_slice_WORK)/placed.v
+.PHONY: equivalence-placed-slice early-placed-slice
+equivalence-placed-slice: $(l1d_slice_WORK)/placed.v
 	$(PINNED) tools/eqcheck/check.sh l1d_slice $(BUILD) $(THREADS) $(NUM_FILL_BUFFERS) $(l1d_slice_WORK)/placed.v \
 	    > $(BUILD)/l1d_slice/eqcheck_placed.log 2>&1 || { tail -20 $(BUILD)/l1d_slice/eqcheck_placed.log; exit 1; }
 	@grep Verdict $(BUILD)/l1d_slice/eqcheck_placed.log
