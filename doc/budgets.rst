@@ -37,10 +37,13 @@ derate. M6 is faster (about 0.35 ps/um) and is not counted on.
 Distances
 ---------
 
-The strip is 942.3 x 188.46 um. The eight slices, 71.66 x 109.08 um each,
-stand in one row at a pitch of 73.68 um, which leaves channels of 2.02 um,
+The strip is 942.3 x 188.46 um. The eight slices, 76.79 x 109.08 um each,
+stand in one row at a pitch of 78.86 um, which leaves channels of 2.08 um,
 with a north band of 65.07 um, a south band of 12.15 um and end zones of
-about 176 um. Both ends of the row lie 294 um from the centre of the strip.
+about 156 um. Both ends of the row lie 314 um from the centre of the strip.
+The distances below were taken on the first outline, whose row ended 294 um
+from the centre, so the wires to slices 0 and 7 are about 20 um longer
+(10 ps) than listed.
 The lengths below run from the sources of each group of pins to the farthest
 slice pin that they reach, with the logic of the north band taken at its
 middle, 33 um above the slices.

@@ -9,11 +9,12 @@ own logic fills a north band between the slices and the LSU's pins, and a
 thin south band holds the fill and eviction lanes over the L2's pins. The two end zones beyond the slices are mostly empty. The
 west one takes the register port, the reset and the clock entry.
 
-Each slice is a block of 71.658 x 109.08 um with its six memories in two
+Each slice is a block of 76.788 x 109.08 um with its six memories in two
 columns against its west and east edges and its logic between them. Each
-figure below names the run that made it (see the run table in ``runs/``), and
-is for 16 fill buffers unless a line says otherwise. The outlines hold the
-whole legal range of 12 to 20 buffers.
+figure below names the run that made it (see the run table in ``runs/``).
+Figures of the placement runs P1 to P29 are for 16 fill buffers and the first
+outline unless a line says otherwise, and those of the routed runs F and T
+for 20 fill buffers and the outline frozen at RTL freeze.
 
 .. image:: images/gairdner_l1d.png
    :width: 100%
@@ -40,16 +41,16 @@ Outline
 ~~~~~~~
 
 We size the core for 52% utilization at the start of placement, with the
-memories counted, from the netlist of run S1:
+memories counted, from the netlist at 20 fill buffers (run S3):
 
 =======================================  ============
 Item                                     Area (um2)
 =======================================  ============
-Standard cells of the netlist (14,134)   2,002
-Growth of 2,404 flops into scan flops    175
+Standard cells of the netlist (16,265)   2,267
+Growth of 2,692 flops into scan flops    196
 Six memories (8.36 x 33.6 um)            1,685
-Total                                    3,863
-Core at 52%                              7,429
+Total                                    4,149
+Core at 52%                              7,978
 =======================================  ============
 
 The scan flop (SDFHx1) is 1.35 um wide against 1.08 um for DFFHQNx1, so each
@@ -57,14 +58,12 @@ flop grows by 0.073 um2 at the swap.
 
 The core height is the memory column, its 1 um halo and 18 rows above it
 for the registers and buffers behind the north pins, 396 rows in all
-(106.92 um). The width then follows from the area, 7,429 / 106.92 = 69.48 um,
-rounded up to 1,287 sites (69.498 um). A margin of 1.08 um on every side
-gives the die of 71.658 x 109.08 um.
-
-With 20 fill buffers the netlist has 2,267 um2 of cells and 2,692 flops (S3),
-and starts at 55.8%. With 12 it starts at 48.7% (S2). Once placed, the cells,
-taps and memories fill 51.0%, 54.6% and 58.3% of the core with 12, 16 and 20
-buffers (P13, P4, P8).
+(106.92 um). The width then follows from the area, 7,978 / 106.92 = 74.62 um,
+rounded up to 1,382 sites (74.628 um). A margin of 1.08 um on every side
+gives the die of 76.788 x 109.08 um (8,376 um2), which the floorplan stage
+reports as 52% utilization. The first outline, 71.658 um wide, was sized from
+the 16-buffer netlist of S1, and started at 55.8% once the parameter moved to
+20 (review finding D1).
 
 Halos and hold buffer strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,9 +162,9 @@ its rotate, and with all even columns west of the centre and all odd ones east
 of it, each merge lies in its own half. Only the merged 64 bits of each port
 then cross to the rotate from either side, instead of every column's data.
 
-The slices stand at a pitch of 73.68 um, which is 1,535 pitches of the M5
+The slices stand at a pitch of 78.864 um, which is 1,643 pitches of the M5
 tracks. Every slice then starts on a multiple of 0.048 um, and its pins fall
-on the top's M5 tracks. The channels between the slices are 2.022 um wide:
+on the top's M5 tracks. The channels between the slices are 2.076 um wide:
 
 * No wire needs a channel. The slices block M1 to M6 only, so the few wires
   between the north and south bands (fill control, eviction control and the
@@ -176,7 +175,7 @@ on the top's M5 tracks. The channels between the slices are 2.022 um wide:
   channel adds 3.5 um to the wires from the north band's logic to slices 0
   and 7, which carry the worst paths of the top.
 
-The row of slices is 587.4 um long.
+The row of slices is 628.8 um long.
 
 Bands
 ~~~~~
@@ -262,7 +261,7 @@ The height is the south band, a slice and the north band with the core
 margins, 1.08 + 12.15 + 109.08 + 65.07 + 1.08 = 188.46 um. The strip keeps
 its aspect of 5:1, so the width is 942.3 um
 (17,410 sites of core). The row of slices is centred and starts at
-177.456 um, so each end zone is about 176 um wide. The top's cells, taps and
+156.72 um, so each end zone is about 156 um wide. The top's cells, taps and
 slices fill 37.9%, 38.1% and 38.4% of the core after placement with 12, 16 and
 20 buffers (P28, P29, P27).
 

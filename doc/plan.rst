@@ -40,21 +40,21 @@ Load pipeline
 
 A load presented in cycle t returns its data in cycle t+5.
 
-=====  =========  ============================================================
-Edge   Place      Work in the cycle that ends at this edge
-=====  =========  ============================================================
-t+1    top        input register near the load pins
-t+2    top, slice line B and its set, request broadcast to the slices;
-                  address match of both lines against 28 buffers in the top
-t+3    slice      read-port selection per memory, memory address set-up
-                  (memories read at this edge); buffer hit IDs arrive
-t+4    slice      memory data (218 ps) and per-byte select into the column
-                  register (3 x 64 bits and a bytes-valid bit per port)
-t+5    top        aligner: OR-merge the even columns and the odd columns
-                  (their byte lanes never overlap), rotate each of the two
-                  into the port's 16-byte frame, OR the frames, AND the
-                  bytes-valid bits, output register
-=====  =========  ============================================================
+=====  ==========  ============================================================
+Edge   Place       Work in the cycle that ends at this edge
+=====  ==========  ============================================================
+t+1    top         input register near the load pins
+t+2    top, slice  line B and its set, request broadcast to the slices;
+                   address match of both lines against 28 buffers in the top
+t+3    slice       read-port selection per memory, memory address set-up
+                   (memories read at this edge); buffer hit IDs arrive
+t+4    slice       memory data (218 ps) and per-byte select into the column
+                   register (3 x 64 bits and a bytes-valid bit per port)
+t+5    top         aligner: OR-merge the even columns and the odd columns
+                   (their byte lanes never overlap), rotate each of the two
+                   into the port's 16-byte frame, OR the frames, AND the
+                   bytes-valid bits, output register
+=====  ==========  ============================================================
 
 Stores, installs and victim reads use the same slots. A store accepted in
 cycle s is matched in the top in cycle s+1, writes the memory at edge s+3 and
@@ -192,3 +192,28 @@ with port 0 in the low bits.
      - in, in, out
      - south
      - scan; the eight chains are stitched after placement
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at 20 fill buffers. The outline follows from it:
+
+============================  =======================  ============
+Item                          Basis                    Size
+============================  =======================  ============
+Slice                         52% starting             76.788 x 109.08 um
+                              utilization, memory      (8,376 um2)
+                              column height
+Row of slices                 eight slices, 2.076 um   628.8 um
+                              channels
+Height                        south band 12.15 um,     188.46 um
+                              slice, north band
+                              65.07 um, 1.08 um
+                              margins
+Width                         5:1 aspect               942.3 um
+Die                                                    942.3 x 188.46 um
+                                                       (177,586 um2)
+============================  =======================  ============
+
+The floorplan notes derive each size.
+

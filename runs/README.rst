@@ -9,7 +9,10 @@ the synthesis estimate of the layout (wires, buffers and a clock tree at
 SS), since nothing is placed yet. Placement rows give the slack after
 detailed placement, with ideal clocks and placement estimates of the wires,
 the worst hold slack at ideal clocks, and the overflow of a trial global
-route. DRC comes with routing. Area is standard-cell area without the SRAMs
+route. Rows F (slice) and T (top) are routed runs: the slice's slacks are
+sign-off's, the top's are flat timing across both levels (hold at the fast
+corner), the overflow is that of the routing stage's global route, and DRC
+is the detailed router's count. DRC comes with routing. Area is standard-cell area without the SRAMs
 (six per slice, 1,651 um2 in all) or the slices at the top. Cells are
 standard cells, tap cells left out.
 
@@ -64,7 +67,23 @@ H3     45f45ec        l1d_slice       16           hold trial   +9.4       0    
 H4     45f45ec        l1d_slice       16           hold trial   +9.0       0         +50.0    --        --     3,043       25,587  slice_hold.rst
 H5     45f45ec        l1d_slice       12           hold trial   +63.5      0         +0.6     --        --     2,070       13,860  slice_hold.rst
 H6     45f45ec        l1d_slice       20           hold trial   +83.9      0         +0.4     --        --     2,615       17,940  slice_hold.rst
+F1     (working)      l1d_slice       20           route        --         --        --       7         910    --          --      slice_layout.rst
+F2     (working)      l1d_slice       20           route        --         --        --       --        0      --          --      slice_layout.rst
+F3     (working)      l1d_slice       20           GDS          +41.4      0         +8.7     4         0      2,774       19,511  slice_layout.rst
+F4     da14de1        l1d_slice       20           GDS          +26.9      0         +9.0     --        0      2,771       19,511  slice_layout.rst
+T2     (working)      gairdner_l1d    20           GDS          -122.2     --        -15.7    34        0      --          --      top_layout.rst
+T3     (working)      gairdner_l1d    20           GDS          +24.4      0         -6.4     --        0      --          --      top_layout.rst
+T4     (working)      gairdner_l1d    20           clock tree   --         --        -270.9   --        --     --          --      top_layout.rst
+T5     (working)      gairdner_l1d    20           GDS          -28.2      -317.8    -16.2    --        0      --          --      top_layout.rst
+T6     (working)      gairdner_l1d    20           GDS          +17.0      0         -15.8    --        0      --          --      top_layout.rst
+T7     (working)      gairdner_l1d    20           GDS          -2.9       -2.9      +5.3     --        0      --          --      top_layout.rst
+T8     da14de1        gairdner_l1d    20           GDS          +26.4      0         +8.7     23        0      --          55,825  top_layout.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
+
+F1 to F3 and T2 to T7 ran on working versions of the scripts, constraints
+and RTL between commits 20e1abb and da14de1, and their records give what each
+changed. F4 and T8 are ``make final-slice`` and ``make final-top`` with the
+scripts of da14de1.
 
 S4 is a trial without the zero clock latency of the synthesis script and is
 not the flow as committed. S5 is the top with the Liberty view of the placed

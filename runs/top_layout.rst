@@ -1,0 +1,113 @@
+Top to GDS and flat timing
+==========================
+
+Runs T1 to T8. ``make final-top`` lays out the top over the routed slice's
+abstract and timing views, from its synthesized netlist to GDS, and
+``make flat-timing`` times the routed top and its eight slices as one netlist
+with each level's extracted parasitics, in both modes at the slow and the fast
+corner. Flat timing is what decides: the top's own timing reads each slice
+through its view, whose arcs cover only the slice's boundary.
+
+Slice budgets at the top
+------------------------
+
+The review of the changed plan (D3, D4) showed that the top used the slices'
+share of the cycle on paths into them, since a slice's view asks only for the
+setup of its first stage. The top's layout constraints now hold every group
+of slice inputs to its budget less 30 ps. Two attempts missed:
+
+* T1 set the limits with ``-ignore_clock_latency`` on all paths. The inputs'
+  delays include the latency of their reference register, so paths from the
+  fill ports read 492 ps late and the repair chased them.
+* T2 set them without it. Against a slice pin, which has a check of its own,
+  the limit then adds the capture clock's latency (365 ps), and paths into
+  slice 7 ran 250 ps past their budget while the top read +149 ps. Flat
+  timing found them::
+
+      Startpoint: u_store.addr_q[23]$_DFF_P_
+      Endpoint: u_slice7/st_buffer_id_q[2]$_DFF_P_
+                                     -122.22   slack (VIOLATED)
+
+From T3 on, paths from registers leave the latency out and paths from ports
+get the mean arrival added back, which holds both kinds to the budget.
+
+The rail vias under the centre keep-out (D5) first left their M3 and M4 pads
+behind, which the final report's grid check refused (``PSM-0069 Check
+connectivity failed on VDD``, 984 parts cut off). The pads go with their
+vias now.
+
+Clock tree
+----------
+
+The plan asks for a trunk along the north band, balanced against the slices'
+insertion delay. T4 tried a trunk of our own: a root at the west port, three
+repeaters to the strip centre, a split to the two halves and one tap above
+each slice, with each slice's pin and the top's registers nearest to a tap on
+that tap's net, and trees built only below the taps and the clock gates. The
+tree builder balanced each tap's registers against its slice's insertion
+delay (160 ps), but it built the gates' own trees apart and did not allow for
+them: registers behind the three gates that span the strip (store data,
+eviction skid and output, 288 to 294 registers each, 1,850 um of clock wire
+each) arrived 120 to 250 ps after the rest, and hold missed by 271 ps before
+repair. The top's registers averaged 676 ps at SS against 569 ps with the
+tree builder's own tree. We went back to the builder's tree from the port,
+which the slices' views balance, and split those three gates by lane in the
+RTL (one gate for each 8-byte lane, beside its pair of slices).
+
+T5 and T6 showed the builder's tree spending skew on timing: registers behind
+the eviction gates came 90 ps after the mean and took hold buffers on the
+``ev_ready`` input path that then failed setup by 28 ps flat. With
+``-max_skew 25`` (T6) every top register lies between 580 and 600 ps at SS
+and the slice pins between 435 and 443 ps, 160 ps earlier for the slices' own
+trees.
+
+Hold against the flat mean
+--------------------------
+
+Flat timing takes the mean clock arrival over all registers, 22,000 of them
+in the slices and 3,700 in the top. At the fast corner the slices' trees and
+the top's scale differently, and that mean lies up to 20 ps after the top's
+own, so outputs and the inputs that run straight into the slices missed hold
+by 6 to 16 ps (T3, T6). The layout gives them 25 ps more hold (T7).
+
+Slice views
+-----------
+
+T7 met flat hold but missed flat setup by 2.9 ps on a path from slice 0's
+column register to an aligner, which the top read at +114.8 ps. The slice's
+clock-to-output arc for that pin read 212 ps where flat timing gives 305 ps:
+the views had been written after an extraction that does not annotate the
+timer, so every view was timed without wires. From T8 the views read the
+slice's extracted parasitics, and the top is laid out against arcs that
+match flat timing.
+
+Results
+-------
+
+Flat timing, worst slack in ps (``make flat-timing``). Overflow is the global
+router's final congestion report of the routing stage, in tracks.
+
+=====  ========================================  ==========  ========  ========  ========
+Run    Change                                    Setup SS    Hold SS   Hold FF   Overflow
+=====  ========================================  ==========  ========  ========  ========
+T2     budgets add capture latency               -122.2      -1.2      -15.7     34
+T3     budgets without latency                   +24.4       +4.6      -6.4      --
+T4     own trunk to taps (not routed)            --          --        --        --
+T5     lane gates, 25 ps more hold on fill in    -28.2       +1.9      -16.2     --
+T6     skew bounded to 25 ps                     +17.0       +1.0      -15.8     --
+T7     25 ps more hold on outputs                -2.9        +17.6     +5.3      --
+T8     views with extracted wires                +26.4       +23.1     +8.7      23
+=====  ========================================  ==========  ========  ========  ========
+
+The shift mode meets by over 1.5 ns of setup in every run, and its hold
+equals the functional mode's. Every routed top ended detailed routing with
+no violations.
+
+Open
+----
+
+* Global routing still reports 23 tracks over its reserve at 20 fill buffers
+  (T8) and 7 at 12, all in the lowest rows of the band. Detailed routing
+  closes without violations.
+* At global route the fill pins of slices 0 and 7 miss their layout budget
+  (850 ps less 30) by up to 53 ps. Flat timing meets on those paths.
