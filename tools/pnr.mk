@@ -172,6 +172,21 @@ pictures: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l1d.def
 	convert doc/images/l1d_slice.png -colors 16 doc/images/l1d_slice.png
 	convert doc/images/gairdner_l1d.png -colors 16 doc/images/gairdner_l1d.png
 
+# The routed layouts, with every signal layer drawn.
+.PHONY: pictures-final
+pictures-final: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def
+	mkdir -p doc/images
+	PICTURE_DEF=$(l1d_slice_WORK)/final.def PICTURE=$(abspath doc/images/l1d_slice_routed.png) \
+	  PICTURE_WIDTH=500 PICTURE_LAYERS="M2 M3 M4 M5 M6" \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	  $(PICTURE) > $(l1d_slice_WORK)/picture_final.log
+	PICTURE_DEF=$(gairdner_l1d_WORK)/final.def PICTURE=$(abspath doc/images/gairdner_l1d_routed.png) \
+	  PICTURE_WIDTH=1200 PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(l1d_slice_WORK)/l1d_slice.lef" \
+	  $(PICTURE) > $(gairdner_l1d_WORK)/picture_final.log
+	convert doc/images/l1d_slice_routed.png -colors 16 doc/images/l1d_slice_routed.png
+	convert doc/images/gairdner_l1d_routed.png -colors 16 doc/images/gairdner_l1d_routed.png
+
 # FLAT TIMING
 # The routed top and slices as one netlist with each level's extracted
 # parasitics, in each mode at the slow and the fast corner, one session each.
