@@ -67,7 +67,7 @@ set slice_inputs {
   720 {req_* hit_* st_valid st_half st_bank st_set* st_mask* st_data* alloc_* evr_id* rst_n}
   920 {st_array st_way* st_buffer* inst_* vic_*}
   670 {fill_write}
-  820 {fill_id* fill_beat fill_data*}
+  920 {fill_id* fill_beat fill_data*}
 }
 foreach {budget names} $slice_inputs {
   set pins [get_pins [lmap name $names { string cat u_slice*/ $name }]]

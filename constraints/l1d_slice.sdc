@@ -39,7 +39,7 @@ set_input_delay {*}$outside -max 700 [get_ports fill_write]
 set_output_delay {*}$outside -max 900 [get_ports {col_data* col_valid*}]
 
 # South pins
-set_input_delay {*}$outside -max 850 [get_ports {fill_id* fill_beat fill_data*}]
+set_input_delay {*}$outside -max 950 [get_ports {fill_id* fill_beat fill_data*}]
 set_output_delay {*}$outside -max 450 [get_ports ev_data*]
 
 # Scan

@@ -100,10 +100,11 @@ the top's wires.
      - 441 ps, of which the entry decode, the fan-out to 28 entries and the
        setup of the clock gate or data register take about 250 ps
    * - ``fill_id``, ``fill_beat``, ``fill_data`` (in)
-     - 850 ps
-     - 715 ps (the L2's 530 ps at the top's ports, port buffer 30, wire to
-       the farthest slice 155), so 135 ps spare
-     - 291 ps, of which the fill register at the south pins takes about
+     - 950 ps
+     - 715 ps estimated (the L2's 530 ps at the top's ports, port buffer 30,
+       wire to the farthest slice 155); the routed top reached 873 ps at
+       slices 0 and 7 against the earlier 850 ps (review finding D3)
+     - 191 ps, of which the fill register at the south pins takes about
        50 ps
    * - ``col_data``, ``col_valid`` (out)
      - 900 ps

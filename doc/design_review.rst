@@ -234,7 +234,9 @@ failing case. The faults and what was done about them:
        stage's setup. A slice that uses its whole share then fails flat.
      - medium
      - The top's layout constraints hold each group of slice inputs to its
-       budget less 30 ps.
+       budget less 30 ps. The fill pins' budget moves to 950 ps, since the
+       slice needs about 50 ps behind them and the routed top reached them
+       at 873 ps.
      - top layout runs; flat timing
    * - D4
      - The budgets split the whole 1,141 ps, so a path at its budget on

@@ -3,15 +3,15 @@ l1d_slice,bench_fill_bytes_per_cycle,32
 l1d_slice,bench_load_bytes_per_cycle,48
 l1d_slice,bench_load_latency_cycles,5
 l1d_slice,bench_store_bytes_per_cycle,32
-l1d_slice,cell_area_um2,2771.19
+l1d_slice,cell_area_um2,2775.87
 l1d_slice,core_area_um2,7979.23
 l1d_slice,die_area_um2,8376.04
 l1d_slice,excepted_endpoints,0
 l1d_slice,exceptions,1
-l1d_slice,hold_slack_ns,0.008993
+l1d_slice,hold_slack_ns,0.003845
 l1d_slice,period_ns,1.176
-l1d_slice,power_mw,41.318
-l1d_slice,setup_slack_ns,0.026915
+l1d_slice,power_mw,41.328
+l1d_slice,setup_slack_ns,0.035684
 l1d_slice,synth_cells,16265
 l1d_slice,timed_endpoints,15809
-l1d_slice,wire_length_um,192827
+l1d_slice,wire_length_um,194678

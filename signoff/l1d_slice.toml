@@ -37,7 +37,7 @@ input_ns = [0.0, 0.700]
 [[timing.port]]
 name = ["fill_id*", "fill_beat", "fill_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.850]
+input_ns = [0.0, 0.950]
 
 [[timing.port]]
 name = ["col_data*", "col_valid*"]
