@@ -345,7 +345,8 @@ rail, the slice holds 0.5% and the top 2.5%.
      - 0.12
      - 0.072
      - 5.4
-     - straps at both levels, which also reach the memories' M4 rails
+     - straps at both levels; over each memory of the slice a grid of its own
+       at 2.7 um reaches the memory's M4 rails
    * - M6
      - 0.288
      - 0.096
@@ -354,14 +355,20 @@ rail, the slice holds 0.5% and the top 2.5%.
    * - M7
      - 0.544
      - 0.512
-     - 10.8
+     - 5.4
      - top only, over the whole strip, down to the slices' M6 pins
    * - M8, M9
+     - 2.0
      - 1.6
-     - 1.6
-     - 20
+     - 10
      - top only, a mesh over the whole strip, with the M9 straps as the
        top's supply pins
+
+The first top grid had M7 at 10.8 um and M8 and M9 1.6 um wide at 20 um.
+At sign-off each slice draws 41 mW (the memories' typical view gives 6.2 mW
+each, against the 1.5 mW that the plan took), and that grid dropped 3.9% of
+VDD from the bumps to the slices' pins (run T8). The slice's own grid gained
+M5 straps at 2.7 um over each memory after its drop reached 0.67% (F3).
 
 The vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9
 one of 0.114 um, because the default arrays break the kit's cut spacing

@@ -33,8 +33,49 @@ report_parasitic_annotation -report_unannotated
 puts [format "Flat timing %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" \
   $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $setup_tns $hold $hold_tns]
 
+# CLOCK ARRIVALS
+# The port budgets of both levels count from the mean clock arrival at their
+# own registers, so the two means must agree to within the 30 ps that the
+# clock check allows registers at a level.
+foreach level {top slices} {
+  set count($level) 0
+  set sum($level) 0.0
+  set low($level) 1e30
+  set high($level) -1e30
+}
+foreach pin [all_registers -clock_pins] {
+  set cell [$pin instance]
+  if { [get_property $cell is_macro] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival eq "" } {
+    continue
+  }
+  set level [expr { [string match u_slice*/* [get_full_name $cell]] ? "slices" : "top" }]
+  incr count($level)
+  set sum($level) [expr { $sum($level) + $arrival }]
+  set low($level) [expr { min($low($level), $arrival) }]
+  set high($level) [expr { max($high($level), $arrival) }]
+}
+if { $count(top) == 0 || $count(slices) == 0 } {
+  utl::error FLW 732 "No clock arrivals at the registers of one level"
+}
+foreach level {top slices} {
+  set mean($level) [expr { $sum($level) / $count($level) }]
+}
+set apart [expr { $mean(slices) - $mean(top) }]
+puts [format "Clock arrival %s %s: top %.1f ps (%.1f to %.1f, %d registers), slices %.1f ps (%.1f to %.1f, %d registers), %.1f ps apart" \
+  $::env(FLAT_MODE) $::env(FLAT_CORNER) $mean(top) $low(top) $high(top) $count(top) \
+  $mean(slices) $low(slices) $high(slices) $count(slices) $apart]
+report_clock_skew -setup
+report_clock_skew -hold
+
 # VERDICT
-# Both setup and hold must hold at every corner.
+# Both setup and hold must hold at every corner, and the levels' clocks agree.
+if { abs($apart) > 30 } {
+  utl::error FLW 733 "The levels' mean clock arrivals lie [format %.1f $apart] ps apart in mode $::env(FLAT_MODE) at the $::env(FLAT_CORNER) corner"
+}
 if { $setup < 0 || $hold < 0 } {
   utl::error FLW 731 "Flat timing fails in mode $::env(FLAT_MODE) at the $::env(FLAT_CORNER) corner"
 }
