@@ -204,7 +204,7 @@ flat-timing: $(gairdner_l1d_WORK)/final.def $(l1d_slice_WORK)/final.def flow/fla
 	    $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=$${corner%%:*} CORNER=$${corner##*:} \
 	      FLAT_SDC=$(abspath constraints/gairdner_l1d.$$mode.sdc) \
 	      RUN_LOG_NAME_STEM=flat_$${mode}_$${corner%%:*} > /dev/null 2>&1 || status=1; \
-	    grep -h '^Flat timing' $(FLAT_LOGS)/flat_$${mode}_$${corner%%:*}.log \
+	    grep -h '^Flat timing\|^Clock arrival' $(FLAT_LOGS)/flat_$${mode}_$${corner%%:*}.log \
 	      || { echo "Flat timing $$mode $${corner%%:*}: no result"; status=1; }; \
 	  done; \
 	done; \
