@@ -50,8 +50,9 @@ First review
        placed count (2,031 nets across the centre) gave a 65 um north band
        and a 942 x 188 um strip (see the changes below).
      - net counts across the centre and slice 0's east edge, and top global
-       route at 12, 16 and 20 fill buffers (runs P27 to P29): 15 to 18
-       tracks of overflow remain, so this finding is still open
+       route at 12, 16 and 20 fill buffers (runs P27 to P29, T8 to T10):
+       7 to 72 tracks over the router's reserve remain, so this finding is
+       still open. Detailed routing of the top closes without violations.
    * - R4
      - Victim reads that beat loads, and installs against stores, take about
        a quarter of a load a cycle and half a store port.
@@ -68,7 +69,8 @@ First review
      - One reset pipeline of equal depth to every register group; the whole
        block leaves reset on one edge.
      - ``+test=reset`` (every port in each of the first eight cycles); the
-       four-state reset run (planned)
+       four-state reset run (``make reset-4state``): no control output
+       unknown after reset, load data known whenever valid
    * - R6
      - Credits and a beat in flight across a reset leave the L2 with extra
        credits and land a stale beat in a reallocated buffer.
@@ -83,13 +85,17 @@ First review
      - Counted in the slice estimate and in the base of the late change's 3%,
        with a 4 um strip kept free along each macro column's pin edge.
      - FF hold repair of the placed slice (runs H1 to H6): no cells on the
-       memory inputs at ideal clocks; to be repeated after the clock tree
+       memory inputs at ideal clocks; the routed slice (F3) has 1,442 hold
+       buffers, 8 of them on memory inputs, since the tree clocks the
+       memories ahead of the registers
    * - R8
      - A 2% top share of the IR drop fails with point feeds at 1.7 W/mm2.
      - medium
      - 0.5% in the slice and 2.5% in the top, bumps modelled as pad-sized
        feeds at most 50 um apart.
-     - the top's ``ir`` check with that bump model (planned)
+     - the top's ``ir`` check with that bump model and each slice at its
+       own run's 41.3 mW: 1.72% VDD and 1.97% VSS (T9), after the first
+       grid dropped 3.9% (T8)
    * - R9
      - The load and store order rests on a same-edge read returning the old
        word, and the kit has no model of the memory.

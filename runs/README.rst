@@ -78,12 +78,16 @@ T5     (working)      gairdner_l1d    20           GDS          -28.2      -317.
 T6     (working)      gairdner_l1d    20           GDS          +17.0      0         -15.8    --        0      --          --      top_layout.rst
 T7     (working)      gairdner_l1d    20           GDS          -2.9       -2.9      +5.3     --        0      --          --      top_layout.rst
 T8     da14de1        gairdner_l1d    20           GDS          +26.4      0         +8.7     23        0      --          55,825  top_layout.rst
+F5     84eee06        l1d_slice       20           GDS          +35.7      0         +3.8     --        0      2,776       --      slice_layout.rst
+T9     (working)      gairdner_l1d    20           GDS          -8.6       -8.6      +9.7     72        0      --          --      top_layout.rst
+T10    e60987e        gairdner_l1d    20           GDS          +15.7      0         +10.1    72        0      --          --      top_layout.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
 F1 to F3 and T2 to T7 ran on working versions of the scripts, constraints
 and RTL between commits 20e1abb and da14de1, and their records give what each
 changed. F4 and T8 are ``make final-slice`` and ``make final-top`` with the
-scripts of da14de1.
+scripts of da14de1, and F5 and T10 with those of 84eee06 and e60987e. T9 is
+the grid of f41700e without the routed repair.
 
 S4 is a trial without the zero clock latency of the synthesis script and is
 not the flow as committed. S5 is the top with the Liberty view of the placed

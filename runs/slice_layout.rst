@@ -68,6 +68,7 @@ F2     column 34 nm west           --        --       0      --      --
 F3     column on both grids,       +41.4     +8.7     0      19,511  0.671%
        76.8 um outline
 F4     memory straps at 2.7 um     +26.9     +9.0     0      19,511  0.334%
+F5     fill budget 950 ps          +35.7     +3.8     0      --      --
 =====  ==========================  ========  =======  =====  ======  ======
 
 F2's extraction found the two shorts that its route did not report. F4 is
@@ -79,6 +80,10 @@ signed off (``SIGNOFF PASS l1d_slice``, 27 checks passed). Its drop is
     drop/VSS: 0.33414 % (at most 0.5), 2.34 mV at clkbuf_leaf_21_clk (11.016, 99.9)
     port_skew/func/SS/clk: 0.01183 ns (at most 0.0588); 0 of 2557 port registers over
     SIGNOFF PASS l1d_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+F5 moves the budget of the fill pins from 850 to 950 ps (review finding D3),
+which the slice meets with its fill register at the south pins, and signs
+off again (``SIGNOFF PASS l1d_slice``, 27 checks passed).
 
 Its power on the workload run is 41.3 mW at TT, 37.3 mW of it in the six
 memories' typical view, against the 20 mW a slice of the plan's estimate.

@@ -1,7 +1,7 @@
 Top to GDS and flat timing
 ==========================
 
-Runs T1 to T8. ``make final-top`` lays out the top over the routed slice's
+Runs T1 to T10. ``make final-top`` lays out the top over the routed slice's
 abstract and timing views, from its synthesized netlist to GDS, and
 ``make flat-timing`` times the routed top and its eight slices as one netlist
 with each level's extracted parasitics, in both modes at the slow and the fast
@@ -81,6 +81,47 @@ timer, so every view was timed without wires. From T8 the views read the
 slice's extracted parasitics, and the top is laid out against arcs that
 match flat timing.
 
+Supply drop
+-----------
+
+The sign-off run of T8 passed every check it reached but the drop, with each
+slice at the 41.3 mW of its own run and the bump model of the specification
+(16 um pads every 40 um along rows 45 um apart, on each rail)::
+
+    fail drop/VDD: 3.9014 % (at most 2.5), 27.3 mV at u_slice3 (668.298, 66.507)
+    fail drop/VSS: 3.6099 % (at most 2.5), 25.3 mV at u_slice2 (352.842, 66.123)
+
+The worst points are the middle pins of the slices. The plan's estimate took
+1.5 mW for each memory, but the memories' typical view gives 6.2 mW each at
+sign-off, so the slices draw three times the planned current. T9 doubles the
+M7 straps (5.4 um) and gives M8 and M9 the kit's widest strap (2 um) at
+10 um, and the bump model feeds every strap of a rail under each pad::
+
+    drop/VDD: 1.7157 % (at most 2.5), 12 mV at u_slice1 (510.57, 66.507)
+    drop/VSS: 1.9707 % (at most 2.5), 13.8 mV at load_slew28548 (598.59, 123.66)
+
+Last setup misses
+-----------------
+
+T9's top alone missed setup by 12.7 and 2.6 ps on two paths from
+``ev_ready`` into the buffer table after global routing, and flat timing by
+8.6 ps. From T10 the routing stage ends with a repair on the extracted top
+(``flow/routed_repair.tcl``, 10 ps margins), which resized 26 cells and
+added 505 hold and 11 setup buffers::
+
+    [INFO RCX-0911] Round 2 kept: setup slack 10.626, total 0.000, hold slack 11.096
+
+Flat clock arrivals
+-------------------
+
+Flat timing also compares the mean clock arrival at the top's registers with
+that at the slices' (T10, func mode)::
+
+    Clock arrival func slow: top 592.1 ps (571.7 to 604.2, 3694 registers),
+        slices 589.5 ps (564.5 to 618.5, 21584 registers), -2.6 ps apart
+    Clock arrival func fast: top 369.4 ps (360.0 to 383.0, 3694 registers),
+        slices 368.1 ps (342.2 to 388.6, 21584 registers), -1.3 ps apart
+
 Results
 -------
 
@@ -97,6 +138,8 @@ T5     lane gates, 25 ps more hold on fill in    -28.2       +1.9      -16.2    
 T6     skew bounded to 25 ps                     +17.0       +1.0      -15.8     --
 T7     25 ps more hold on outputs                -2.9        +17.6     +5.3      --
 T8     views with extracted wires                +26.4       +23.1     +8.7      23
+T9     grid, fill budget 950 ps                  -8.6        +27.0     +9.7      72
+T10    repair on the routed top                  +15.7       +28.8     +10.1     72
 =====  ========================================  ==========  ========  ========  ========
 
 The shift mode meets by over 1.5 ns of setup in every run, and its hold
@@ -106,8 +149,6 @@ no violations.
 Open
 ----
 
-* Global routing still reports 23 tracks over its reserve at 20 fill buffers
-  (T8) and 7 at 12, all in the lowest rows of the band. Detailed routing
-  closes without violations.
-* At global route the fill pins of slices 0 and 7 miss their layout budget
-  (850 ps less 30) by up to 53 ps. Flat timing meets on those paths.
+* Global routing still reports tracks over its reserve: 23 at 20 fill
+  buffers in T8, 72 in T9 and T10 with the denser M7 straps, and 7 at 12 on the
+  placed top. Detailed routing closes without violations in every run.
