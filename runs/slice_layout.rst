@@ -12,12 +12,11 @@ Pins of the east memory column
 ------------------------------
 
 F1, the first routed slice at 20 fill buffers (still on the 71.7 um outline),
-ended detailed routing with 910 violations that no further round reduced,
-all of them on M4 at x = 62.2 um, the pin edge of the east memory column::
-
-    [WARNING DRT-9910] 910 violations are left after 5 rounds; this layout does not close.
-        372 Metal Spacing, 228 Short, 157 Lef58EolKeepOut, 75 Lef58SpacingEndOfLine,
-        73 Corner Spacing, 5 Cut Spacing
+ended detailed routing with 910 violations that no further round reduced:
+372 of metal spacing, 228 shorts, 232 of end-of-line rules, 73 of corner
+spacing and 5 of cut spacing, 898 of them on M4 at x = 62.2 um, the pin edge
+of the east memory column. The router's lines are kept in
+``tools/logs/slice_layout.txt``.
 
 The memory's pins are 24 nm stubs on M4 at its edge, and its M4 supply rails
 begin 48 nm inside the edge. Flush with the core edge, the column's pins lay
@@ -38,7 +37,7 @@ Outline at 20 fill buffers
 
 The review of the changed plan (D1) found that the 71.7 um slice starts at
 55.8% at 20 buffers. From F3 on the slice is 76.788 x 109.08 um, which the
-floorplan stage reports as 52% (``Design area 4183 um^2 52% utilization``).
+floorplan stage reports as 52% utilization.
 
 Supply drop
 -----------

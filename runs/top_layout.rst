@@ -22,19 +22,16 @@ of slice inputs to its budget less 30 ps. Two attempts missed:
 * T2 set them without it. Against a slice pin, which has a check of its own,
   the limit then adds the capture clock's latency (365 ps), and paths into
   slice 7 ran 250 ps past their budget while the top read +149 ps. Flat
-  timing found them::
-
-      Startpoint: u_store.addr_q[23]$_DFF_P_
-      Endpoint: u_slice7/st_buffer_id_q[2]$_DFF_P_
-                                     -122.22   slack (VIOLATED)
+  timing found them: -122.2 ps from ``u_store.addr_q[23]`` to a register of
+  slice 7 behind ``st_buffer_id[2]``.
 
 From T3 on, paths from registers leave the latency out and paths from ports
 get the mean arrival added back, which holds both kinds to the budget.
 
 The rail vias under the centre keep-out (D5) first left their M3 and M4 pads
-behind, which the final report's grid check refused (``PSM-0069 Check
-connectivity failed on VDD``, 984 parts cut off). The pads go with their
-vias now.
+behind, which the final report's grid check refused (984 parts of VDD cut
+off). The pads go with their vias now. The tools' lines that this record
+rests on are kept in ``tools/logs/top_layout.txt``.
 
 Clock tree
 ----------
@@ -107,9 +104,8 @@ T9's top alone missed setup by 12.7 and 2.6 ps on two paths from
 ``ev_ready`` into the buffer table after global routing, and flat timing by
 8.6 ps. From T10 the routing stage ends with a repair on the extracted top
 (``flow/routed_repair.tcl``, 10 ps margins), which resized 26 cells and
-added 505 hold and 11 setup buffers::
-
-    [INFO RCX-0911] Round 2 kept: setup slack 10.626, total 0.000, hold slack 11.096
+added 505 hold and 11 setup buffers, and kept a setup slack of +10.6 ps and
+a hold slack of +11.1 ps on the top's own constraints.
 
 Flat clock arrivals
 -------------------
