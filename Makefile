@@ -48,7 +48,7 @@ signoff:
 	$(MAKE) -k release-checks SLICE_VIEW_STAGE=6_final || status=1; \
 	exit $$status
 
-release-layout: final-slice slice-views final-top
+release-layout: final-slice slice-views final-top handoff
 
 release-checks: check-final flat-timing scan-shift-slice scan-shift-top reset-4state
 

@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL was frozen at commit 46fd8f8. Runs F4, F5 and T8 to T10 use the
+frozen RTL; a later change of it needs a reason from a report, a review or a
+failing test, named in its commit.
+
 One row for each run, oldest first. The commit column names the commit that
 holds the scripts and RTL of the run: runs S1 to P2 ran on the RTL of
 d315492, and from P3 on on the top RTL of 79387da, which later commits
