@@ -217,3 +217,23 @@ check-final: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def
 	python3 flow/checks/check_floorplan.py flow/checks/l1d_slice.toml $(l1d_slice_WORK)/final.def
 	python3 flow/checks/check_floorplan.py flow/checks/gairdner_l1d.toml \
 	  $(gairdner_l1d_WORK)/final.def --lef $(l1d_slice_WORK)/l1d_slice.lef
+
+# HAND-OFF
+# The views that integration takes: each level's GDS, DEF, netlist and
+# parasitics, the slice's abstract, timing views and port budgets, and the
+# constraints of both modes.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def $(l1d_slice_WORK)/l1d_slice.lef
+	mkdir -p $(HANDOFF)
+	for level in l1d_slice gairdner_l1d; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/final.def $(HANDOFF)/$$level.def; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(PNR_WORK)/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(l1d_slice_WORK)/l1d_slice.lef $(l1d_slice_WORK)/l1d_slice_slow.lib \
+	  $(l1d_slice_WORK)/l1d_slice_typical.lib $(l1d_slice_WORK)/l1d_slice_fast.lib $(HANDOFF)/
+	cp signoff/l1d_slice.toml $(HANDOFF)/l1d_slice_budgets.toml
+	ls $(HANDOFF)
