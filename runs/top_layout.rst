@@ -146,5 +146,6 @@ Open
 ----
 
 * Global routing still reports tracks over its reserve: 23 at 20 fill
-  buffers in T8, 72 in T9 and T10 with the denser M7 straps, and 7 at 12 on the
-  placed top. Detailed routing closes without violations in every run.
+  buffers in T8, 72 in T9 and T10 with the denser M7 straps, and 7 at 12 on
+  the placed top of the first grid (5 on the final grid). Detailed routing
+  closes without violations in every run.
