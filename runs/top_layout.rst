@@ -118,6 +118,25 @@ that at the slices' (T10, func mode)::
     Clock arrival func fast: top 369.4 ps (360.0 to 383.0, 3694 registers),
         slices 368.1 ps (342.2 to 388.6, 21584 registers), -1.3 ps apart
 
+Sign-off of T10
+---------------
+
+The full sign-off run of T10, over the slice of F5, passes every check::
+
+    PASS  slack        36 of 36 items passed
+    setup/func/SS 0.028139 ns (at least 0), mq_valid to u_mq.mq_ready$_SDFF_PP0_/D
+    port_skew/func/SS/clk 0.016742 ns (at most 0.0588); 0 of 1556 port registers over
+    drop/VDD: 1.7157 % (at most 2.5), 12 mV at u_slice1 (510.57, 66.507)
+    drop/VSS: 1.9707 % (at most 2.5), 13.8 mV at load_slew28548 (598.59, 123.66)
+    PASS  drc          3 of 3 items passed
+        note: the deck ran on 361 of the die's 1805 windows; --seed draws others
+    levels: build/signoff/l1d_slice/report.json says PASS
+    SIGNOFF PASS gairdner_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC deck ran on a sample of 361 windows of 1,805, as it does for a die
+of this size, so the other windows are unchecked. Its power on the workload
+run is 353 mW at TT, eight slices at 41.3 mW each and 23 mW of the top's own.
+
 Results
 -------
 
