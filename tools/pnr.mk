@@ -9,7 +9,7 @@ ORFS_MAKE = taskset -c $(CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 .PHONY: place-slice place-top slice-views check-floorplan check-floorplan-slice check-floorplan-case pictures
 
 # Scripts that run on a placed design are no input of placement.
-ROUTE_SCRIPTS = $(addprefix flow/,clock_repair.tcl routed_repair.tcl top_layer_rc.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,clock_balance.tcl clock_repair.tcl clock_trunk.tcl routed_repair.tcl top_layer_rc.tcl)
 PLACE_SCRIPTS = $(filter-out $(ROUTE_SCRIPTS) $(addprefix flow/,band_vias.tcl global_route.tcl slice_hold.tcl slice_views.tcl \
   picture.tcl write_def.tcl write_netlist.tcl),$(wildcard flow/*.tcl))
 
@@ -158,6 +158,8 @@ check-floorplan-case:
 PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(CORES) openroad -exit flow/picture.tcl
+PICTURE_NETS ?= *
+export PICTURE_NETS
 
 pictures: $(l1d_slice_WORK)/l1d_slice.def $(gairdner_l1d_WORK)/gairdner_l1d.def
 	mkdir -p doc/images
@@ -184,8 +186,13 @@ pictures-final: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def
 	  PICTURE_WIDTH=1200 PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  PICTURE_LEFS="$(PICTURE_LEFS) $(l1d_slice_WORK)/l1d_slice.lef" \
 	  $(PICTURE) > $(gairdner_l1d_WORK)/picture_final.log
+	PICTURE_DEF=$(gairdner_l1d_WORK)/final.def PICTURE=$(abspath doc/images/gairdner_l1d_clock.png) \
+	  PICTURE_WIDTH=1200 PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_NETS=Clock \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(l1d_slice_WORK)/l1d_slice.lef" \
+	  $(PICTURE) > $(gairdner_l1d_WORK)/picture_clock.log
 	convert doc/images/l1d_slice_routed.png -colors 16 doc/images/l1d_slice_routed.png
 	convert doc/images/gairdner_l1d_routed.png -colors 16 doc/images/gairdner_l1d_routed.png
+	convert doc/images/gairdner_l1d_clock.png -colors 16 doc/images/gairdner_l1d_clock.png
 
 # FLAT TIMING
 # The routed top and slices as one netlist with each level's extracted
