@@ -68,6 +68,16 @@ set apart [expr { $mean(slices) - $mean(top) }]
 puts [format "Clock arrival %s %s: top %.1f ps (%.1f to %.1f, %d registers), slices %.1f ps (%.1f to %.1f, %d registers), %.1f ps apart" \
   $::env(FLAT_MODE) $::env(FLAT_CORNER) $mean(top) $low(top) $high(top) $count(top) \
   $mean(slices) $low(slices) $high(slices) $count(slices) $apart]
+
+# The slices' own insertion delay, from their clock pins to their registers.
+set pins [get_pins u_slice*/clk]
+set pin_sum 0.0
+foreach pin $pins {
+  set pin_sum [expr { $pin_sum + [get_property $pin arrival_max_rise] }]
+}
+set pin_mean [expr { $pin_sum / [llength $pins] }]
+puts [format "Clock arrival %s %s: slice pins %.1f ps, slices' insertion %.1f ps" \
+  $::env(FLAT_MODE) $::env(FLAT_CORNER) $pin_mean [expr { $mean(slices) - $pin_mean }]]
 report_clock_skew -setup
 report_clock_skew -hold
 

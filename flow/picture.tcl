@@ -11,7 +11,9 @@ proc draw_picture { } {
   foreach layer $::env(PICTURE_LAYERS) {
     gui::set_display_controls "Layers/$layer" visible true
   }
-  gui::set_display_controls "Nets/*" visible true
+  foreach nets $::env(PICTURE_NETS) {
+    gui::set_display_controls "Nets/$nets" visible true
+  }
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Blockages/*" visible true
