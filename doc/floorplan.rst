@@ -394,6 +394,60 @@ M2 rails (about 0.3 mV). The top's figure assumes supply along every M9
 strap. Supply from discrete bumps will raise it, so the grid leaves most of
 the budget for the package.
 
+Clock
+-----
+
+The clock enters at the west edge, 94.2 um up, and runs as a trunk of
+BUFx12 cells along the lowest rows of the north band. A cell beside the port
+and three repeaters at 117.7 um steps carry it to a root at the strip
+centre (x = 471.0 um). From there it splits in two, four and eight branches
+of equal length, at x = 313.2 and 628.7 um, then 234.4, 392.1, 549.8 and
+707.6 um, down to one leaf over the clock pin of each slice, in the first row
+above the slices' halo (y = 123.41 um). The split gives every leaf the same
+wire from the root, so the leaves see the clock at one time.
+
+Each leaf drives three kinds of branch:
+
+* one BUFx12 to its slice's ``clk`` pin, behind which the slice has its own
+  tree;
+* one BUFx12 to the top's registers nearest that leaf in x, those of the
+  south band included (their tree crosses the slice on M7), with a tree built
+  below it by the tree builder;
+* the clock gates nearest that leaf, each with a tree built below it.
+
+The placer does not weigh clock nets and leaves each gate beside the logic of
+its enable, up to 250 um from its registers. Before the trees are built, each
+gate moves to the middle of its registers and is then given to the leaf
+nearest to it, which keeps both its own tree and the wire from the leaf
+short.
+
+The tree builder balances each tree on its own, so the branches below one
+leaf end at different times. The top's trees take 37 to 131 ps with their
+size, a gate's registers see the gate and its tree (70 to 124 ps), and a
+slice's registers see the slice's insertion delay, for which we take the
+longest clock path of its slow view (177 ps at a 20 ps slew). Flat timing
+puts the mean of a slice's registers within 6 ps of that figure, since the
+view carries no derate. Each branch then gets a chain of BUFx4 cells in
+front of its first cell, beside that cell, so that the leaf's strong cell
+still drives the long wire. The chains aim at half a cell after the latest
+branch at the slow corner, with placement estimates of the wires. In T13 a
+chain cell took 27.2 ps, the 30 branches got 100 cells, and every branch
+ended between 10.6 ps before and 13.3 ps after the aim.
+
+=====================================  ============  ============
+Clock arrival at SS (ps)               T10           T13
+=====================================  ============  ============
+Tree                                   builder's     trunk
+Top's registers, mean                  592.1         723.2
+Top's registers, range                 571.7-604.2   697.2-738.8
+Slices' registers, mean                589.5         717.5
+Slices apart from the top, SS / FF     -2.6 / -1.3   -5.7 / -3.3
+=====================================  ============  ============
+
+The figures are from flat timing of the routed top and its slices
+(``make flat-timing``). The trunk and the chains add about 130 ps of
+latency. The port budgets count from the mean arrival and do not see it.
+
 Scan
 ----
 

@@ -85,13 +85,18 @@ T8     da14de1        gairdner_l1d    20           GDS          +26.4      0    
 F5     84eee06        l1d_slice       20           GDS          +35.7      0         +3.8     --        0      2,776       --      slice_layout.rst
 T9     (working)      gairdner_l1d    20           GDS          -8.6       -8.6      +9.7     72        0      --          --      top_layout.rst
 T10    e60987e        gairdner_l1d    20           GDS          +15.7      0         +10.1    72        0      --          --      top_layout.rst
+T11    (working)      gairdner_l1d    20           GDS          +12.9      0         +9.6     45        0      --          --      clock_trunk.rst
+T12    (working)      gairdner_l1d    20           GDS          +12.2      0         +10.1    63        0      --          --      clock_trunk.rst
+T13    516ed30        gairdner_l1d    20           GDS          +16.3      0         +10.1    37        0      --          59,098  clock_trunk.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
 F1 to F3 and T2 to T7 ran on working versions of the scripts, constraints
 and RTL between commits 20e1abb and da14de1, and their records give what each
 changed. F4 and T8 are ``make final-slice`` and ``make final-top`` with the
 scripts of da14de1, and F5 and T10 with those of 84eee06 and e60987e. T9 is
-the grid of f41700e without the routed repair.
+the grid of f41700e without the routed repair. T11 to T13 lay out the top
+from T10's placement with the clock trunk, on four threads: T11 and T12 with
+working versions of the trunk scripts, T13 with those of 516ed30.
 
 S4 is a trial without the zero clock latency of the synthesis script and is
 not the flow as committed. S5 is the top with the Liberty view of the placed
