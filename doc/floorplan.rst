@@ -247,12 +247,18 @@ Overflow of the trial global route        12        16        20
 Old order, no blockage                    --        697 (P5)  960 (P9)
 New order, no blockage                    46 (P14)  61 (P7)   141 (P10)
 New order and blockage                    18 (P28)  16 (P29)  15 (P27)
+Same, final grid                          20 (P30)  --        22 (P31)
+Same, trial merge region                  6 (P72)   --        8 (P71)
 ========================================  ========  ========  ========
 
-The figures are tracks. What is left is one track over on each edge, mostly
-on the M5 strap columns at the middles of the two inner lane pairs. It lies
-within the router's 25% reserve, but the plan asks for none, so
-``make global-route-top`` still fails at every size.
+The figures are tracks. What is left is one or two tracks over on each edge,
+on the M5 strap columns beside the keep-out, where the column wires, the
+broadcasts and the store lanes share the lowest rows, and at 20 fill buffers
+also at the buffer table in the centre. It lies within the router's 25%
+reserve, but the plan asks for none, so ``make global-route-top`` still fails
+at both sizes. The trial merge region holds the aligners' column merges above
+the keep-out; it is not in the flow (see the record Band routing at 12 and
+20 fill buffers).
 
 Strip size
 ~~~~~~~~~~

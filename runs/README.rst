@@ -88,6 +88,56 @@ T10    e60987e        gairdner_l1d    20           GDS          +15.7      0    
 T11    (working)      gairdner_l1d    20           GDS          +12.9      0         +9.6     45        0      --          --      clock_trunk.rst
 T12    (working)      gairdner_l1d    20           GDS          +12.2      0         +10.1    63        0      --          --      clock_trunk.rst
 T13    516ed30        gairdner_l1d    20           GDS          +16.3      0         +10.1    37        0      --          59,098  clock_trunk.rst
+P30    09578fa        gairdner_l1d    12           placement    +204.1     0         -2.9     20        --     3,499       26,756  band_routing_final.rst
+P31    09578fa        gairdner_l1d    20           placement    +146.6     0         -3.5     22        --     4,273       32,218  band_routing_final.rst
+P32    09578fa        gairdner_l1d    20           placement    +72.8      0         -3.9     21        --     4,240       32,360  band_routing_final.rst
+P33    09578fa        gairdner_l1d    20           placement    +104.2     0         -4.4     27        --     4,221       32,325  band_routing_final.rst
+P34    09578fa        gairdner_l1d    12           placement    +140.9     0         -3.2     20        --     3,493       26,754  band_routing_final.rst
+P35    09578fa        gairdner_l1d    12           placement    +97.3      0         -0.6     33        --     3,460       26,671  band_routing_final.rst
+P36    (working)      gairdner_l1d    20           placement    +11.0      0         -4.1     23        --     4,273       32,337  band_routing_final.rst
+P37    (working)      gairdner_l1d    12           placement    +161.7     0         -0.5     7         --     3,500       26,404  band_routing_final.rst
+P38    (working)      gairdner_l1d    20           placement    +128.2     0         -4.0     48        --     4,250       32,091  band_routing_final.rst
+P39    (working)      gairdner_l1d    12           placement    +116.5     0         -2.7     13        --     3,514       26,806  band_routing_final.rst
+P40    (working)      gairdner_l1d    20           placement    +71.8      0         -3.8     25        --     4,211       32,147  band_routing_final.rst
+P41    (working)      gairdner_l1d    12           placement    +121.5     0         -3.0     7         --     3,487       26,444  band_routing_final.rst
+P42    (working)      gairdner_l1d    20           placement    -150.2     -150.2    -3.6     62        --     4,262       32,273  band_routing_final.rst
+P43    (working)      gairdner_l1d    12           placement    +100.6     0         -0.5     11        --     3,513       26,741  band_routing_final.rst
+P44    (working)      gairdner_l1d    20           placement    +106.6     0         -8.3     62        --     4,270       32,606  band_routing_final.rst
+P45    (working)      gairdner_l1d    12           placement    +115.9     0         -6.6     10        --     3,519       26,788  band_routing_final.rst
+P46    (working)      gairdner_l1d    20           placement    +22.9      0         -3.3     31        --     4,208       32,055  band_routing_final.rst
+P47    (working)      gairdner_l1d    12           placement    +91.6      0         -3.0     8         --     3,482       26,782  band_routing_final.rst
+P48    (working)      gairdner_l1d    20           placement    +102.9     0         -5.9     20        --     4,291       32,337  band_routing_final.rst
+P49    (working)      gairdner_l1d    12           placement    +83.3      0         -4.2     9         --     3,544       26,880  band_routing_final.rst
+P50    (working)      gairdner_l1d    20           placement    +110.5     0         -3.1     48        --     4,301       32,877  band_routing_final.rst
+P51    (working)      gairdner_l1d    12           placement    +179.7     0         -3.3     43        --     3,481       26,659  band_routing_final.rst
+P52    (working)      gairdner_l1d    20           placement    +65.3      0         -2.8     12        --     4,230       32,434  band_routing_final.rst
+P53    (working)      gairdner_l1d    12           placement    +171.2     0         -3.1     9         --     3,506       26,919  band_routing_final.rst
+P54    (working)      gairdner_l1d    20           placement    +107.5     0         -4.5     17        --     4,220       32,321  band_routing_final.rst
+P55    (working)      gairdner_l1d    12           placement    +83.5      0         -0.6     14        --     3,464       26,695  band_routing_final.rst
+P56    (working)      gairdner_l1d    20           placement    +4.6       0         -4.4     8         --     4,225       31,603  band_routing_final.rst
+P57    (working)      gairdner_l1d    12           placement    +105.3     0         -3.2     6         --     3,441       26,425  band_routing_final.rst
+P58    (working)      gairdner_l1d    20           placement    +64.0      0         -4.2     23        --     4,246       32,333  band_routing_final.rst
+P59    (working)      gairdner_l1d    12           placement    +113.3     0         -0.5     9         --     3,445       26,463  band_routing_final.rst
+P60    (working)      gairdner_l1d    20           placement    +120.1     0         -3.8     17        --     4,198       31,497  band_routing_final.rst
+P61    (working)      gairdner_l1d    12           placement    +111.6     0         -3.5     7         --     3,446       26,435  band_routing_final.rst
+P62    (working)      gairdner_l1d    20           placement    +74.8      0         -4.0     27        --     4,179       31,701  band_routing_final.rst
+P63    (working)      gairdner_l1d    12           placement    +92.0      0         -3.1     4         --     3,452       26,223  band_routing_final.rst
+P64    (working)      gairdner_l1d    20           placement    +27.2      0         -4.2     52        --     4,258       32,280  band_routing_final.rst
+P65    (working)      gairdner_l1d    12           placement    +88.4      0         -3.5     4         --     3,449       26,067  band_routing_final.rst
+P66    (working)      gairdner_l1d    20           placement    +98.2      0         -4.1     7         --     4,206       31,716  band_routing_final.rst
+P67    (working)      gairdner_l1d    12           placement    +109.4     0         -0.5     5         --     3,447       26,487  band_routing_final.rst
+P68    (working)      gairdner_l1d    20           placement    +129.0     0         -7.3     27        --     4,224       31,870  band_routing_final.rst
+P69    (working)      gairdner_l1d    12           placement    +139.7     0         -4.2     12        --     3,492       26,205  band_routing_final.rst
+P70    (working)      gairdner_l1d    12           placement    +116.7     0         -0.6     652       --     3,469       26,182  band_routing_final.rst
+P71    (trial)        gairdner_l1d    20           placement    +4.6       0         -4.4     8         --     4,225       31,603  band_routing_final.rst
+P72    (trial)        gairdner_l1d    12           placement    +105.3     0         -3.2     6         --     3,441       26,425  band_routing_final.rst
+T14    (trial)        gairdner_l1d    20           GDS          +41.4      0         +10.1    49        0      --          --      band_routing_final.rst
+P73    09578fa        gairdner_l1d    20           placement    +120.4     0         -4.2     23        --     4,227       32,100  band_routing_final.rst
+P74    09578fa        gairdner_l1d    20           placement    +94.6      0         -4.7     32        --     4,248       32,679  band_routing_final.rst
+P75    09578fa        gairdner_l1d    12           placement    +173.9     0         -3.5     15        --     3,498       26,819  band_routing_final.rst
+P76    (trial)        gairdner_l1d    20           placement    +106.7     0         -4.4     19        --     4,197       31,522  band_routing_final.rst
+P77    (working)      gairdner_l1d    20           placement    +88.2      0         -2.6     22,080    --     4,361       33,548  band_routing_final.rst
+T15    (trial)        gairdner_l1d    20           GDS          +14.6      0         +10.1    49        0      --          --      band_routing_final.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
 F1 to F3 and T2 to T7 ran on working versions of the scripts, constraints
@@ -116,3 +166,19 @@ are ``make place-top`` with the committed scripts, in ``build/size20``,
 ``build/size12`` and ``build``. P12 and P27 are the same layout. Hold-trial
 rows give the setup slack at SS and the hold slack at the fast corner after
 the repair, and the cells and area after it.
+
+P30 to P77 are the placements of the final band routing record, each followed
+by ``make global-route-top``. P30 and P31 are the committed scripts without
+the merge region, in ``build/size12`` and in a folder of its own, and P32 to
+P35 and P73 to P75 the same with the placer's seeds 2 to 5. P36 to P70 are
+trials in folders of their own under ``build/trials``, run with working
+copies of the floorplan scripts and their settings on the command line, and
+P56 to P63 are the merge region with seeds 1 to 4. P71 and P72 are ``make
+place-top global-route-top`` with the merge region set, in ``build`` and
+``build/size12``, the same layouts as P56 and P57, and P76 is the merge region
+with seed 5. P77 is the 20-buffer run of the trial of P70, placed beside it.
+The hold column of P30 to P77 is the worst hold slack at ideal clocks at
+either corner. T14 is ``make final-top`` on P71 with the tree builder's tree,
+and T15 the same placement with the clock trunk of 516ed30. Their overflow is
+that of the routing stage's global route, and their slacks are flat timing
+as for T2 to T13.
