@@ -146,7 +146,10 @@ changed. F4 and T8 are ``make final-slice`` and ``make final-top`` with the
 scripts of da14de1, and F5 and T10 with those of 84eee06 and e60987e. T9 is
 the grid of f41700e without the routed repair. T11 to T13 lay out the top
 from T10's placement with the clock trunk, on four threads: T11 and T12 with
-working versions of the trunk scripts, T13 with those of 516ed30.
+working versions of the trunk scripts, T13 with those of 516ed30. The
+release build of 3eaadca (``make signoff`` from a clean checkout, eight
+threads) rebuilt F5 and T13 unchanged and passed the sign-off command at both
+levels (``release.rst``).
 
 S4 is a trial without the zero clock latency of the synthesis script and is
 not the flow as committed. S5 is the top with the Liberty view of the placed

@@ -90,8 +90,13 @@ Detailed route violations                  0           0           0           0
 The sign-off command ran on T11 with ``--only slack,electrical`` and
 ``--only clocks,crossings``, and passed all of them: setup +26.1 ps at SS,
 hold +6.5 ps at FF, port skew 31.2 ps at SS (limit 58.8 ps), clock slew at the
-registers 24.5 ps at TT (limit 60 ps). T13's figures are in the table of
-runs and in ``runs/signoff.csv`` from the release build.
+registers 24.5 ps at TT (limit 60 ps). On T13 the same checks passed with
+setup +12.7 ps at SS (from ``ev_ready`` into an eviction lane's output
+register), hold +11.1 ps at FF, port skew 26.2 ps at SS and clock slew
+23.9 ps, and the worst slew of any pin fell to 145 ps, at the input of a
+trunk cell. The release build of 3eaadca rebuilt T13 unchanged on eight
+threads (the same 59,098 cells, repair figures and overflow) and ran the
+whole sign-off command on it (``runs/release.rst``).
 
 Not done
 --------

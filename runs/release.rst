@@ -1,0 +1,85 @@
+Release builds
+==============
+
+``make signoff`` builds both levels from a clean checkout to GDS, writes the
+slice's views from its routed layout, collects the hand-off views, runs the
+sign-off command on each level and then the project's own checks. It was run
+twice, each time in a fresh clone with an empty build folder on eight
+threads.
+
+Commit 09578fa
+--------------
+
+The first release build ran the flow of T10. It built the slice, its views
+and the top, and the sign-off command passed the slice
+(``SIGNOFF PASS l1d_slice``, 28 checks). On the top it had passed 26 checks
+when the build was stopped during the DRC deck, to free the machine for the
+release build of the clock trunk below. Its top and its own checks were
+therefore not finished, and nothing of it is quoted elsewhere.
+
+Commit 3eaadca
+--------------
+
+The second release build ran the flow with the clock trunk. It rebuilt the
+slice of F5 and the top of T13 unchanged: the same cells (19,668 and
+59,098), the same slack of the routed repair (+12.5 ps setup and +11.1 ps
+hold on the top's own constraints), the same 37 tracks of global-route
+overflow and the same 100 chain cells. Runs F5 and T13 were made on eight and
+four threads, so the layouts do not depend on the thread count here.
+
+The sign-off command passed both levels::
+
+    SIGNOFF PASS l1d_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS gairdner_l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpts of the top's report::
+
+    setup/func/SS pass 0.012732 ns (at least 0), ev_ready to u_evict.g_data_lane[2].out_q[43]$_DFF_P_/D
+    hold/func/FF pass 0.011107 ns (at least 0), u_load1.ppn_next_q[14]$_DFF_P_/QN to u_load1.addr_q[8]$_DFF_P_/SI
+    port_skew/func/SS/clk pass 0.026184 ns (at most 0.0588), u_align0.data[76]$_SDFF_PP0_/CLK at 0.6739, mean 0.7001; 0 of 1556 port registers over
+    drop/VDD pass 1.7154 % (at most 2.5), 12 mV at u_slice1 (510.57, 66.507)
+    drop/VSS pass 2.4419 % (at most 2.5), 17.1 mV at load_slew30548 (601.695, 123.66)
+    power total pass 353.6 mW on the run test=workload, mode func, corner TT
+    note: the deck ran on 361 of the die's 1805 windows; --seed draws others
+
+The project's own checks then passed: the final layout targets of both
+levels (``make check-final``; SLVT 2.2% and 8.1%, utilization 56.3% and
+42.1%), flat timing in both modes at SS and FF, the scan shift through the 8
+chains of the slice and the 76 of the top, and the four-state reset run. The
+build ended with exit status 0::
+
+    Flat timing func slow: setup 16.3 ps (TNS 0.0), hold 29.2 ps (TNS 0.0)
+    Flat timing func fast: setup 263.2 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+    Flat timing shift slow: setup 3270.4 ps (TNS 0.0), hold 29.2 ps (TNS 0.0)
+    Flat timing shift fast: setup 4484.4 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+    Clock arrival func slow: top 723.2 ps (697.2 to 738.8, 3694 registers), slices 717.5 ps (689.3 to 738.0, 21584 registers), -5.7 ps apart
+    SCAN SHIFT PASS, 76 chains, 401-bit pattern
+    RESET 4STATE PASS
+
+The sign-off command's record check compared both levels with
+``runs/signoff.csv``, which holds the figures of F5 and T10, and found every
+figure within 2%. The file was not written again.
+
+=======================================  ==========  ==========
+Top figure                               T10         T13
+=======================================  ==========  ==========
+Sign-off setup, func, SS (ps)            +28.1       +12.7
+Sign-off hold, func, FF (ps)             +10.9       +11.1
+Port skew at SS (ps, limit 58.8)         16.7        26.2
+Drop VDD / VSS (%, limit 2.5)            1.72/1.97   1.72/2.44
+Power at TT, workload (mW)               353.3       353.6
+Routed cells                             58,840      59,098
+Wire length (um)                         793,150     798,545
+=======================================  ==========  ==========
+
+The VSS drop rose by 0.47 points at the same place as in T10, the lowest row
+of the north band at x = 600 um. That row lies under the centre keep-out,
+whose rail vias were thinned so that the band's wires can pass (review case
+D5), and the trunk's split, its leaves, the slices' and top's buffers and
+most chain cells now stand in the first rows above the slices, where they
+draw their current every cycle. The margin to the 2.5% share is 0.06 points.
+Raising the trunk by a few rows, or keeping the full via stacks under its
+cells, would take it back; neither was tried.
+
+The DRC deck ran on a sample of 361 of the die's 1,805 windows, as it does
+for a die of this size, so the other windows are unchecked.
