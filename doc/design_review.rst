@@ -204,7 +204,7 @@ Review of the changes
 
 The changed plan (plan, floorplan and port budget notes) was reviewed from
 the requirements and those documents alone, apart from the work that made the
-changes, with the same brief as the first review: show each fault with its
+changes, on the same terms as the first review: show each fault with its
 failing case. The faults and what was done about them:
 
 .. list-table::
