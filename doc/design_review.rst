@@ -50,11 +50,11 @@ First review
        placed count (2,031 nets across the centre) gave a 65 um north band
        and a 942 x 188 um strip (see the changes below).
      - net counts across the centre and slice 0's east edge, and top global
-       route at 12, 16 and 20 fill buffers (runs P27 to P31, T8 to T15):
-       20 and 22 tracks over the router's reserve remain on the placed top at
-       12 and 20 fill buffers (6 and 8 with the trial merge region of P71 and
-       P72), and 37 at the routing stage (T13), so this finding is still
-       open. Detailed routing of the top closes without violations.
+       route at 12, 16 and 20 fill buffers (runs P27 to P31, P78 to P98,
+       T8 to T15): 20 and 22 tracks over the router's reserve remain on the
+       placed top at 12 and 20 fill buffers (1 and 1 with the best trial of
+       P93 and P94), and 37 at the routing stage (T13), so this finding is
+       still open. Detailed routing of the top closes without violations.
    * - R4
      - Victim reads that beat loads, and installs against stores, take about
        a quarter of a load a cycle and half a store port.

@@ -249,6 +249,7 @@ New order, no blockage                    46 (P14)  61 (P7)   141 (P10)
 New order and blockage                    18 (P28)  16 (P29)  15 (P27)
 Same, final grid                          20 (P30)  --        22 (P31)
 Same, trial merge region                  6 (P72)   --        8 (P71)
+Same, staggered vias, M6 straps 0.160   1 (P94)   --        1 (P93)
 ========================================  ========  ========  ========
 
 The figures are tracks. What is left is one or two tracks over on each edge,
@@ -258,7 +259,12 @@ also at the buffer table in the centre. It lies within the router's 25%
 reserve, but the plan asks for none, so ``make global-route-top`` still fails
 at both sizes. The trial merge region holds the aligners' column merges above
 the keep-out; it is not in the flow (see the record Band routing at 12 and
-20 fill buffers).
+20 fill buffers). With it, rail vias staggered over the whole band and M6
+straps of 0.160 um, one track was left at each size, and 0 to 5 over three
+placer seeds. The router ends its rip-up within two rounds of the last edge
+short of physical tracks, so the last few tracks over the reserve vary from
+placement to placement (see the record Band overflow and the router's last
+round). These set-ups are not in the flow either.
 
 Strip size
 ~~~~~~~~~~
@@ -552,8 +558,9 @@ strip with no blockage and one chain of eight, which it must reject.
 Two more targets check the placed layouts:
 
 * ``make global-route-top`` routes the placed top as the routing stage will,
-  with its layers, adjustments and arguments, and fails on any overflow in the
-  router's congestion report, which it names.
+  with its layers, adjustments and arguments, takes the tracks over the
+  reserve from the router's final congestion table, and fails on any, naming
+  the congested edges from the router's report.
 * ``make hold-slice`` repairs hold at the fast corner on a copy of the placed
   slice, with the platform's hold buffer, and prints the cells added (in all,
   in the memory inputs' fan-in and in the strips), the worst hold slack before

@@ -137,6 +137,27 @@ P74    09578fa        gairdner_l1d    20           placement    +94.6      0    
 P75    09578fa        gairdner_l1d    12           placement    +173.9     0         -3.5     15        --     3,498       26,819  band_routing_final.rst
 P76    (trial)        gairdner_l1d    20           placement    +106.7     0         -4.4     19        --     4,197       31,522  band_routing_final.rst
 P77    (working)      gairdner_l1d    20           placement    +88.2      0         -2.6     22,080    --     4,361       33,548  band_routing_final.rst
+P78    083a703        gairdner_l1d    20           placement    +146.6     0         --       22        --     4,273       32,218  band_overflow.rst
+P79    (trial)        gairdner_l1d    20           placement    +69.5      0         --       29        --     4,237       32,049  band_overflow.rst
+P80    (trial)        gairdner_l1d    12           placement    +177.6     0         --       18        --     3,497       26,836  band_overflow.rst
+P81    (trial)        gairdner_l1d    20           placement    +123.3     0         --       23        --     4,255       32,275  band_overflow.rst
+P82    (trial)        gairdner_l1d    12           placement    +175.3     0         --       17        --     3,506       26,711  band_overflow.rst
+P83    (trial)        gairdner_l1d    20           placement    +104.5     0         --       25        --     4,243       32,592  band_overflow.rst
+P84    (trial)        gairdner_l1d    20           placement    +4.6       0         --       8         --     4,225       31,603  band_overflow.rst
+P85    (trial)        gairdner_l1d    20           placement    +118.3     0         --       4         --     4,198       31,640  band_overflow.rst
+P86    (trial)        gairdner_l1d    12           placement    +95.8      0         --       6         --     3,443       26,465  band_overflow.rst
+P87    (trial)        gairdner_l1d    20           placement    +60.7      0         --       3         --     4,200       31,575  band_overflow.rst
+P88    (trial)        gairdner_l1d    20           placement    +41.4      0         --       0         --     4,194       31,566  band_overflow.rst
+P89    (trial)        gairdner_l1d    20           placement    +78.9      0         --       1         --     4,215       31,785  band_overflow.rst
+P90    (trial)        gairdner_l1d    12           placement    +109.5     0         --       0         --     3,448       26,530  band_overflow.rst
+P91    (trial)        gairdner_l1d    12           placement    +107.6     0         --       0         --     3,445       26,418  band_overflow.rst
+P92    (trial)        gairdner_l1d    12           placement    +93.2      0         --       6         --     3,441       26,087  band_overflow.rst
+P93    (trial)        gairdner_l1d    20           placement    +113.3     0         --       1         --     4,201       31,652  band_overflow.rst
+P94    (trial)        gairdner_l1d    12           placement    +105.2     0         --       1         --     3,447       26,520  band_overflow.rst
+P95    (trial)        gairdner_l1d    20           placement    +62.6      0         --       5         --     4,214       32,056  band_overflow.rst
+P96    (trial)        gairdner_l1d    20           placement    +44.4      0         --       1         --     4,196       31,631  band_overflow.rst
+P97    (trial)        gairdner_l1d    12           placement    +112.1     0         --       0         --     3,447       26,500  band_overflow.rst
+P98    (trial)        gairdner_l1d    12           placement    +110.9     0         --       3         --     3,445       26,414  band_overflow.rst
 T15    (trial)        gairdner_l1d    20           GDS          +14.6      0         +10.1    49        0      --          --      band_routing_final.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
@@ -185,3 +206,10 @@ either corner. T14 is ``make final-top`` on P71 with the tree builder's tree,
 and T15 the same placement with the clock trunk of 516ed30. Their overflow is
 that of the routing stage's global route, and their slacks are flat timing
 as for T2 to T13.
+
+P78 to P98 are the placements of the band overflow record, each in a folder
+of its own under the build folder and followed by the global route of ``make
+global-route-top``. P78 is the committed flow and gave the layout of P31,
+and P84 the merge region alone, which gave that of P71. The others ran with
+working copies of the grid scripts and the placer's arguments on the command
+line. Their hold slack was not taken.
