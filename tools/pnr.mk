@@ -109,7 +109,7 @@ GRT_LOG = $(gairdner_l1d_WORK)/logs/asap7/gairdner_l1d/base/global_route_check.l
 
 global-route-top: $(gairdner_l1d_RESULTS)/3_place.odb flow/global_route.tcl
 	$(gairdner_l1d_ORFS) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=global_route_check \
-	  > /dev/null || { grep -A12 'Final congestion report' $(GRT_LOG); grep -E 'GRT-9011|overflow:' $(GRT_LOG); exit 1; }
+	  > /dev/null || { grep -A12 'Final congestion report' $(GRT_LOG); grep -E 'GRT-9011|overflow:|FLW-075' $(GRT_LOG); exit 1; }
 	@grep -A12 'Final congestion report' $(GRT_LOG)
 	@grep -E 'GRT-9011|overflow:' $(GRT_LOG)
 
