@@ -50,7 +50,7 @@ First review
        placed count (2,031 nets across the centre) gave a 65 um north band
        and a 942 x 188 um strip (see the changes below).
      - net counts across the centre and slice 0's east edge, and top global
-       route at 12, 16 and 20 fill buffers (runs P27 to P31, P78 to P98,
+       route at 12, 16 and 20 fill buffers (runs P27 to P31, P78 to P101,
        T8 to T15): 20 and 22 tracks over the router's reserve remain on the
        placed top at 12 and 20 fill buffers (1 and 1 with the best trial of
        P93 and P94), and 37 at the routing stage (T13), so this finding is

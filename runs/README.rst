@@ -158,6 +158,9 @@ P95    (trial)        gairdner_l1d    20           placement    +62.6      0    
 P96    (trial)        gairdner_l1d    20           placement    +44.4      0         --       1         --     4,196       31,631  band_overflow.rst
 P97    (trial)        gairdner_l1d    12           placement    +112.1     0         --       0         --     3,447       26,500  band_overflow.rst
 P98    (trial)        gairdner_l1d    12           placement    +110.9     0         --       3         --     3,445       26,414  band_overflow.rst
+P99    (trial)        gairdner_l1d    20           placement    +85.2      0         --       11        --     4,201       31,731  band_overflow.rst
+P100   (trial)        gairdner_l1d    12           placement    +104.5     0         --       6         --     3,442       26,430  band_overflow.rst
+P101   (trial)        gairdner_l1d    20           placement    +62.1      0         --       1         --     4,207       31,842  band_overflow.rst
 T15    (trial)        gairdner_l1d    20           GDS          +14.6      0         +10.1    49        0      --          --      band_routing_final.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
@@ -207,7 +210,7 @@ and T15 the same placement with the clock trunk of 516ed30. Their overflow is
 that of the routing stage's global route, and their slacks are flat timing
 as for T2 to T13.
 
-P78 to P98 are the placements of the band overflow record, each in a folder
+P78 to P101 are the placements of the band overflow record, each in a folder
 of its own under the build folder and followed by the global route of ``make
 global-route-top``. P78 is the committed flow and gave the layout of P31,
 and P84 the merge region alone, which gave that of P71. The others ran with

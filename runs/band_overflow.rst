@@ -1,7 +1,7 @@
 Band overflow and the router's last round
 =========================================
 
-Runs P78 to P98. Review finding R3 asks for a global route of the placed top
+Runs P78 to P101. Review finding R3 asks for a global route of the placed top
 with no overflow at 12 and 20 fill buffers. After the record Band routing at
 12 and 20 fill buffers, the committed scripts left 20 and 22 tracks over the
 router's 25% reserve (P30, P31) and the best trial 6 and 8 (P72, P71). This
@@ -74,6 +74,9 @@ track of the gcell row that they cross. P93 to P98 add M6 straps of 0.160 um
 (the kit's next width) to the staggered vias and the merge region: 1, 5 and
 1 tracks at 20 fill buffers and 1, 0 and 3 at 12, each a single edge at a
 strap column in the lowest rows (x = 584 to 617 um and 274 to 303 um).
+With the M6 straps and their vias taken out of the lowest 5.4 um of the band
+instead (P99 to P101, the straps elsewhere at 0.288 um), the same set-up left
+11 and 6 tracks on seed 1 and 1 on seed 2 at 20 fill buffers.
 
 Results
 -------
@@ -96,10 +99,12 @@ Merge region, staggered vias                20           4, +118.3      0 to 4 (
                                             12           6, +95.8       0 to 6 (4)
 Same, M6 straps 0.160 um                    20           1, +113.3      1 to 5 (3)
                                             12           1, +105.2      0 to 3 (3)
+Merge region, staggered vias, M6 removed    20           11, +85.2      1 to 11 (2)
+                                            12           6, +104.5      --
 ==========================================  ===========  =============  =============
 
 The rows of the committed flow and of the merge region alone are those of the
-last record. The placed slack of the last two set-ups ranged from +41.4 to
+last record. The placed slack of the last three set-ups ranged from +41.4 to
 +118.3 ps at 20 fill buffers and from +93.2 to +112.1 ps at 12. The hold slack
 was not taken in this round.
 
