@@ -8,6 +8,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_FILL_BUFFERS ?= 20
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
