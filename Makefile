@@ -46,23 +46,36 @@ ci-flow: check-floorplan-slice check-floorplan-case equivalence-placed-slice ear
 
 # RELEASE
 # Every level from the RTL to GDS, the top laid out over the routed slice's
-# views, then the sign-off command on each level and the project's own checks,
-# and the same for the changed design (ECO) laid out on those databases.
-# A failing step does not stop the others, and the exit status is theirs.
+# views, with the hand-off of both. The sign-off command and the project's
+# own checks then judge the base on one set of cores, while the changed
+# design (ECO) is laid out on those databases on the other set and judged
+# in turn. A failing step does not stop the others, and the exit status is
+# theirs. Each half keeps the layout's thread count, so that it repeats.
 # SIGNOFF_ARGS=--record writes the figures of a new layout to runs/signoff.csv.
-.PHONY: release-layout release-checks
+BASE_CORES ?= 0-6
+ECO_CORES ?= 7-14
+SIGNOFF_THREADS ?= 7
+
+.PHONY: release-layout release-checks release-judge-base release-judge-eco
 signoff:
 	$(MAKE) release-layout SLICE_VIEW_STAGE=6_final
+	$(MAKE) -k -j 2 -O release-judge-base release-judge-eco SLICE_VIEW_STAGE=6_final
+
+release-judge-base:
 	status=0; \
-	signoff run signoff/l1d_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/gairdner_l1d.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k release-checks SLICE_VIEW_STAGE=6_final || status=1; \
-	$(MAKE) eco-slice eco-views eco-top SLICE_VIEW_STAGE=6_final || status=1; \
-	signoff run signoff/l1d_slice_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/l1d_slice_eco \
-	  || status=1; \
-	signoff run signoff/gairdner_l1d_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/gairdner_l1d_eco \
-	  || status=1; \
-	$(MAKE) -k eco-checks SLICE_VIEW_STAGE=6_final || status=1; \
+	taskset -c $(BASE_CORES) signoff run signoff/l1d_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	taskset -c $(BASE_CORES) signoff run signoff/gairdner_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j 1 -k release-checks CORES=$(BASE_CORES) || status=1; \
+	exit $$status
+
+release-judge-eco:
+	status=0; \
+	$(MAKE) -j 1 eco-slice eco-views eco-top handoff-eco CORES=$(ECO_CORES) || status=1; \
+	taskset -c $(ECO_CORES) signoff run signoff/l1d_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/l1d_slice_eco || status=1; \
+	taskset -c $(ECO_CORES) signoff run signoff/gairdner_l1d_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/gairdner_l1d_eco || status=1; \
+	$(MAKE) -j 1 -k eco-checks CORES=$(ECO_CORES) || status=1; \
 	exit $$status
 
 release-layout: final-slice slice-views final-top handoff

@@ -129,6 +129,13 @@ It enters on the west edge, about 810 um from slice 7's pin. In shift mode
 the top has 500 ps for that route and needs about 435 ps (port buffer 30,
 wire 405).
 
+The ``clk`` pin has no port delay. Its budget is the clock latency from the
+top's ``clk`` port, 495 ps to each slice pin at SS, behind which the slice's
+own tree takes up to 180 ps, so that the registers of both levels meet at a
+mean of 675 ps (the plan, Clock insertion). The release build of commit
+ca8ce88 (run T21) reached 594 ps at the slice registers at SS and 360 ps at
+FF.
+
 The store routing, install and victim read pins carry what the top decides
 in the same cycle from its buffer table: the match of the store's line
 against the fill buffers and the way or buffer that it picks (540 ps of logic

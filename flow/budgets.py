@@ -72,6 +72,8 @@ def generate(config_path, notes_path):
         notes = handle.read()
     table = budget_rows(section(notes, "Slice budgets"))
     shift_note = paragraph(section(notes, "Slice budgets"), "In the shift mode")
+    scan_enable_note = paragraph(section(notes, "Slice budgets"), "``scan_en`` has no functional budget")
+    clock_note = paragraph(section(notes, "Slice budgets"), "The ``clk`` pin has no port delay")
 
     # defaults of each mode
     catch_all = {}
@@ -108,6 +110,16 @@ def generate(config_path, notes_path):
                             driver if "in" in row["direction"] else "",
                             load if "out" in row["direction"] else "",
                             row["top_part"], row["slice_part"]])
+
+    # clock and scan enable
+    out.append(["scan_en", "in", "func", "", "", "held at 0", catch_all["func"].get("driver", ""), "",
+                scan_enable_note, ""])
+    latency = re.search(r"(\d+) ps to each slice pin", clock_note)
+    tree = re.search(r"tree takes up to (\d+) ps", clock_note)
+    if not latency or not tree:
+        sys.exit(f"{notes_path}: the clock paragraph gives no latency to the slice pin or no tree delay")
+    out.append(["clk", "in", "func, shift", "", f"{int(latency.group(1)) / 1000:.3f}", "ns of clock latency at SS",
+                "", "", clock_note, f"up to {tree.group(1)} ps of the slice's own tree at SS"])
     return out
 
 

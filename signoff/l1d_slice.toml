@@ -71,6 +71,12 @@ output_pct = [0.0, 45.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# HAND-OFF BUDGETS
+# The committed budgets must be those that the hand-off generates.
+[[rebuilt]]
+committed = "handoff/l1d_slice_budgets.csv"
+built = "build/handoff/l1d_slice_budgets.csv"
+
 # FAULTS OF THE OWN CHECKS
 # The bad inputs of the floorplan and scan checks' own cases, each planted
 # in place of the routed slice's file that the check reads.

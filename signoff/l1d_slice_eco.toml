@@ -95,7 +95,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # HAND-OFF VIEWS
-# The committed abstract and timing views must be those of the build.
+# The committed abstract, timing views and budgets must be those of the build.
 [[rebuilt]]
 committed = "handoff/l1d_slice.lef"
 built = "build/l1d_slice/eco/l1d_slice.lef"
@@ -103,3 +103,7 @@ built = "build/l1d_slice/eco/l1d_slice.lef"
 [[rebuilt]]
 committed = "handoff/l1d_slice_*.lib"
 built = "build/l1d_slice/eco/l1d_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/l1d_slice_budgets.csv"
+built = "build/handoff/eco/l1d_slice_budgets.csv"

@@ -237,7 +237,8 @@ check-final: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def
 # HAND-OFF
 # The views that integration takes: each level's GDS, DEF, netlist and
 # parasitics, the slice's abstract, timing views and port budgets, and the
-# constraints of both modes.
+# constraints of both modes, with a manifest of sizes and sha256 sums. The
+# budgets are generated again and must equal the committed file.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
 handoff: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def $(l1d_slice_WORK)/l1d_slice.lef
@@ -251,8 +252,13 @@ handoff: $(l1d_slice_WORK)/final.def $(gairdner_l1d_WORK)/final.def $(l1d_slice_
 	done
 	cp $(l1d_slice_WORK)/l1d_slice.lef $(l1d_slice_WORK)/l1d_slice_slow.lib \
 	  $(l1d_slice_WORK)/l1d_slice_typical.lib $(l1d_slice_WORK)/l1d_slice_fast.lib $(HANDOFF)/
-	cp signoff/l1d_slice.toml $(HANDOFF)/l1d_slice_budgets.toml
-	ls $(HANDOFF)
+	python3 flow/budgets.py signoff/l1d_slice.toml doc/budgets.rst > $(HANDOFF)/l1d_slice_budgets.csv
+	diff -u handoff/l1d_slice_budgets.csv $(HANDOFF)/l1d_slice_budgets.csv \
+	  || { echo "handoff: handoff/l1d_slice_budgets.csv differs from flow/budgets.py's output"; exit 1; }
+	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name manifest.txt -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
+	  printf '%s  %s  %s\n' "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d ' ' -f 1)" "$$file"; \
+	done > manifest.txt
+	@cat $(HANDOFF)/manifest.txt
 
 # WORST PATHS
 # Each level alone and both levels flat, one level and corner a session. A
