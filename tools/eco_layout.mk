@@ -163,3 +163,15 @@ handoff-eco: $(ECO_SLICE_VIEWS)/final.def $(ECO_SLICE_VIEWS)/l1d_slice.lef $(gai
 	  printf '%s  %s  %s\n' "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d ' ' -f 1)" "$$file"; \
 	done > manifest.txt
 	@cat $(HANDOFF_ECO)/manifest.txt
+
+# The changed slice with the cells that the update added highlighted, over
+# the outlines of every cell.
+.PHONY: picture-eco
+picture-eco: $(ECO_SLICE_VIEWS)/final.def $(l1d_slice_WORK)/final.def
+	mkdir -p doc/images
+	python3 flow/eco_cells.py $(l1d_slice_WORK)/final.def $< > $(ECO_SLICE_VIEWS)/added_cells.txt
+	PICTURE_DEF=$< PICTURE=$(abspath doc/images/l1d_slice_eco.png) PICTURE_WIDTH=500 \
+	  PICTURE_LAYERS= PICTURE_NETS= PICTURE_HIGHLIGHT=$(ECO_SLICE_VIEWS)/added_cells.txt \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	  $(PICTURE) > $(ECO_SLICE_VIEWS)/picture.log
+	convert doc/images/l1d_slice_eco.png -colors 16 doc/images/l1d_slice_eco.png
