@@ -19,6 +19,14 @@ proc draw_picture { } {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  if { [info exists ::env(PICTURE_HIGHLIGHT)] } {
+    set highlighted 0
+    foreach name [split [string trim [read [open $::env(PICTURE_HIGHLIGHT)]]] "\n"] {
+      gui::highlight_inst $name 0
+      incr highlighted
+    }
+    puts "Highlighted $highlighted instances"
+  }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   save_image -resolution [expr { $width / $::env(PICTURE_WIDTH) }] $::env(PICTURE)
 }
