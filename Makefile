@@ -46,25 +46,29 @@ ci-flow: check-floorplan-slice check-floorplan-case equivalence-placed-slice ear
 
 # RELEASE
 # Every level from the RTL to GDS, the top laid out over the routed slice's
-# views, with the hand-off of both. The sign-off command and the project's
-# own checks then judge the base on one set of cores, while the changed
-# design (ECO) is laid out on those databases on the other set and judged
-# in turn. A failing step does not stop the others, and the exit status is
+# views, with the hand-off of both. The slice is then judged with the
+# project's own checks of the base on one set of cores, while the changed
+# design (ECO) is laid out on those databases on the other set and judged the
+# same way. A failing step does not stop the others, and the exit status is
 # theirs. Each half keeps the layout's thread count, so that it repeats.
 # SIGNOFF_ARGS=--record writes the figures of a new layout to runs/signoff.csv.
 BASE_CORES ?= 0-6
 ECO_CORES ?= 7-14
+ALL_CORES ?= 0-14
 SIGNOFF_THREADS ?= 7
+TOP_SIGNOFF_THREADS ?= 14
 
-.PHONY: release-layout release-checks release-judge-base release-judge-eco
+.PHONY: release-layout release-checks release-judge-base release-judge-eco release-judge-tops
 signoff:
-	$(MAKE) release-layout SLICE_VIEW_STAGE=6_final
-	$(MAKE) -k -j 2 -O release-judge-base release-judge-eco SLICE_VIEW_STAGE=6_final
+	status=0; \
+	$(MAKE) release-layout SLICE_VIEW_STAGE=6_final || exit 1; \
+	$(MAKE) -k -j 2 -O release-judge-base release-judge-eco SLICE_VIEW_STAGE=6_final || status=1; \
+	$(MAKE) -k release-judge-tops SLICE_VIEW_STAGE=6_final || status=1; \
+	exit $$status
 
 release-judge-base:
 	status=0; \
 	taskset -c $(BASE_CORES) signoff run signoff/l1d_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	taskset -c $(BASE_CORES) signoff run signoff/gairdner_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j 1 -k release-checks CORES=$(BASE_CORES) || status=1; \
 	exit $$status
 
@@ -73,9 +77,17 @@ release-judge-eco:
 	$(MAKE) -j 1 eco-slice eco-views eco-top handoff-eco CORES=$(ECO_CORES) || status=1; \
 	taskset -c $(ECO_CORES) signoff run signoff/l1d_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/l1d_slice_eco || status=1; \
-	taskset -c $(ECO_CORES) signoff run signoff/gairdner_l1d_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
-	  --out $(BUILD)/signoff/gairdner_l1d_eco || status=1; \
 	$(MAKE) -j 1 -k eco-checks CORES=$(ECO_CORES) || status=1; \
+	exit $$status
+
+# A top's sign-off run held 17 GB while it cut its DRC windows, and two at
+# once ran out of the machine's 48 GB, so the tops are judged one after the
+# other on every core. Each reads its slice's report.
+release-judge-tops:
+	status=0; \
+	taskset -c $(ALL_CORES) signoff run signoff/gairdner_l1d.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	taskset -c $(ALL_CORES) signoff run signoff/gairdner_l1d_eco.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/gairdner_l1d_eco || status=1; \
 	exit $$status
 
 release-layout: final-slice slice-views final-top handoff
