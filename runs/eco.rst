@@ -46,6 +46,15 @@ are base names that the update gave to new gates elsewhere, since the
 base's cells were locked, and the frozen check lists them with the 28
 removed ones.
 
+The picture shows the added cells in green over the outlines of every cell
+(``doc/images/l1d_slice_eco.png``, drawn by ``make picture-eco`` from the
+changed slice of release 1.0, whose layout equals this run's). Most of them
+lie in the northern third of the slice, beneath its north pins, with a
+cluster near the centre of the logic area and a few others scattered below.
+
+.. image:: ../doc/images/l1d_slice_eco.png
+   :width: 50%
+
 An earlier form of the patch, which held off the buffer and beat terms of
 the select instead of replacing the selected byte in front of the column
 register, changed 727 cells added and 316 removed (5.30%) on the same base
@@ -115,10 +124,32 @@ buffer ID compare and the byte replacement into ``col_data``. The new gate
 in front of the register, placed by the layout update in a free site, took
 79 ps at SS. The same path reads +41.8 ps on the sign-off command's own
 parasitics of the slice, whose worst setup path stays on the fill data
-ports, against +14.0 ps on the flow's. We did not find why the two
-extractions differ on the update's new nets, where they agree within 1 ps on
-the base. Either way the path meets, with no stage added and no pin budget
-changed.
+ports, against +14.0 ps on the flow's. Either way the path meets, with no
+stage added and no pin budget changed.
+
+The two extractions differ on every net, not only on the update's. We
+extracted the base slice's final DEF of the release build of ca8ce88 again
+with the router, with the same LEF files and rules as the sign-off command's
+script, and compared the total capacitance of each net in three SPEF files:
+
+==============================================  =================  ==========
+Extraction of the base slice (20,415 nets)      Sum of net caps    Against
+                                                                   sign-off
+==============================================  =================  ==========
+Flow's final report (``6_final.spef``)          37.48 pF           +7.9%
+Router on the DEF, as the sign-off script       37.48 pF           +7.9%
+Sign-off command (``parasitics/SS.spef``)       34.74 pF
+==============================================  =================  ==========
+
+The router gives the flow's figures net for net from the DEF alone, so the
+layout is read the same way and the difference lies in the two builds of
+the extraction. The sign-off command's gives less capacitance on nearly
+every net, about 2 fF on a 25 fF net. The changed slice shows the same
+(39.51 against 36.62 pF). A path whose delay is mostly wire therefore reads
+faster at sign-off than in the flow. We take it that the changed select
+path, with its new gates in free sites away from their fan-in, carries more
+wire than the base's worst column path, but the wire share of either path
+was not measured. The flow's figure is the more pessimistic of the two.
 
 Not done
 --------
