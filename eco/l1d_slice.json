@@ -54,7 +54,7 @@
       "+test=allbusy +eco=1",
       "+test=random +seed=1 +eco=1",
       "+test=random +seed=2 +eco=1",
-      "+test=random +seed=3 +eco=1",
+      "+test=regs +eco=1",
       "+test=samecycle +eco=1",
       "+test=samemix +seed=1 +eco=1",
       "+test=samemix +seed=2 +eco=1"
