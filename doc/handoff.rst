@@ -1,162 +1,210 @@
-Hand-off of the changed design
-==============================
+Hand-off
+========
 
-The design handed off is GAIRDNER-L1D with the late change of the
-specification (Interface, Same-cycle store merge (ECO)). It is the
-release layout of commit ca8ce88 (slice F5, top T21, ``runs/release.rst``)
-with the ECO of run E1 (``runs/eco.rst``) laid on it. The slice takes the
-changed netlist through the router's layout update, 409 cells added and
-removed. The top keeps its netlist and layout and is merged with the changed
-slice's GDS.
+We hand off GAIRDNER-L1D twice from one build: the frozen design (the base)
+and the design with the late change of the specification (Interface,
+Same-cycle store merge (ECO)) laid out on it. Both come from release 1.0,
+a ``make signoff`` of commit 52f24a0 in a clean checkout
+(``runs/release.rst``). The base is the layout of the slice F5 and the top
+T21. The changed design is the ECO of run E1 (``runs/eco.rst``) on that
+base. The slice takes the changed netlist through the router's layout
+update, with 409 cells added and removed, and the top keeps its netlist and
+layout and is merged with the changed slice's GDS.
 
 Files
 -----
 
-``make handoff-eco`` collects the files in ``build/handoff/eco``:
+``make handoff`` collects the base in ``build/handoff`` and ``make
+handoff-eco`` the changed design in ``build/handoff/eco``. Both are part of
+``make signoff``.
 
 ==============================  ==========================================================
 File                            Contents
 ==============================  ==========================================================
-``l1d_slice.{gds,def,v}``       the changed slice, routed and filled
-                                (``build/l1d_slice/eco/final.*``)
-``gairdner_l1d.{gds,def,v}``    the top with eight changed slices merged
-                                (``build/gairdner_l1d/eco/final.*``)
-``*.spef``                      each level's extracted parasitics, from the results of the
-                                variant ``eco`` (``6_final.spef``)
-``l1d_slice.lef``               abstract of the changed slice, the same as the base's
-``l1d_slice_*.lib``             timing views of the changed slice at SS, TT and FF, one
-                                corner a session
+``l1d_slice.{gds,def,v}``       the slice, routed and filled
+``gairdner_l1d.{gds,def,v}``    the top with the eight slices' GDS merged
+``*.spef``                      each level's extracted parasitics from the flow's final
+                                report (``6_final.spef``)
+``l1d_slice.lef``               abstract of the routed slice
+``l1d_slice_*.lib``             timing views of the slice at SS, TT and FF, one corner a
+                                session
 ``l1d_slice_budgets.csv``       input or output delay, driver and load of every slice pin
-                                group, with the top's and the slice's parts
+                                group, with the top's and the slice's parts, and the
+                                clock's latency budget
 ``*.sdc``                       constraints of both levels in both modes (``func``,
                                 ``shift``)
 ``eco/``                        the patch, its note, make include and design lists
-``flow/eco_*.tcl``              the layout update's scripts (chains, netlist, layout, top)
+                                (changed design only)
+``flow/eco_*.tcl``              the layout update's scripts (chains, netlist, layout, top;
+                                changed design only)
 ``tools/``                      the make rules of the changed design's synthesis and
                                 layout (``eco.mk``, ``eco_layout.mk``) and the router's
-                                update hook (``eco_update.tcl``)
+                                update hook (``eco_update.tcl``; changed design only)
 ``manifest.txt``                size in bytes and sha256 of every file above
 ==============================  ==========================================================
 
-The slice's abstract and timing views and the budgets are also committed in
-``handoff/``, so that a change to them is seen in review.
+The changed slice's abstract and timing views and the budgets are also
+committed in ``handoff/``, so that a change to them is seen in review. The
+changed design's abstract equals the base's, since the change moves no pin.
+The changed slice's views are written without the line that names the
+writer's version, so that a new build can be compared with the committed
+copies.
+
+Release 1.0 collected these files (``build/handoff/eco/manifest.txt``,
+sizes in bytes). The committed files of ``handoff/`` and the scripts under
+``eco/``, ``flow/`` and ``tools/`` are left out of the table. GDS files carry
+the date they were written, so their sums change from build to build while
+their contents do not.
+
+==========================  ===========  ==================================================================
+Changed design              Size         sha256
+==========================  ===========  ==================================================================
+``l1d_slice.gds``           34,048,594   941b334c0e555e62732a20bd9b0fdbd66c3b3e65b2281d1936fd3385343bf19e
+``l1d_slice.def``           28,008,413   e94aa167980b96b6c610c4ff615cc9c8ca7a6732a4990c90a65cb20af19eaefe
+``l1d_slice.v``             2,598,467    50313b2aaebf1c1fcbe79fa9fb03ac1c1e783bf100456970abb69a54c9d0316e
+``l1d_slice.spef``          36,633,444   1923a9ada78de17a57f03e33ca909f0a7768b4991204d61b757c22c974dd5655
+``gairdner_l1d.gds``        151,433,958  2598b1a6fae01887ca889893ec773093c9bc3882074ae102d7fe16e2a9ee3477
+``gairdner_l1d.def``        113,950,886  acb6132f280e75b5dccad78a88c4889d031338be396bfcbc6b7bfa40e8ab21ec
+``gairdner_l1d.v``          5,994,530    caab24993984a0714936259d0daf74beb6a8e4ad4f48f2a2853b8edd3c169016
+``gairdner_l1d.spef``       104,324,597  7d86ec0b7ad23d2b4a4176806cc439104146640b3e101da793482d9b8faf27fa
+``l1d_slice.func.sdc``      1,849        7bfb13cb6457b1355d08da3707734c5cefdb623e7c2943178cc97422d0e2cbb9
+``l1d_slice.shift.sdc``     1,116        e215d7813a2d58d6e1ab8810c2c30255d945aab7f9468e97a618f52cd87ec53d
+``gairdner_l1d.func.sdc``   1,790        197e5ea09315d00a30dbae6d5072de5e88d467a0e3c044c0b606793afb665a2e
+``gairdner_l1d.shift.sdc``  824          2b3cd9d3cbb9c9f14c06ccff8a59c56b9f3d551ad778c996eec5e5e2371c16c6
+==========================  ===========  ==================================================================
+
+==========================  ===========  ==================================================================
+Base                        Size         sha256
+==========================  ===========  ==================================================================
+``l1d_slice.gds``           32,871,894   29ed4e8a2f3c36b8a703ba0293957979513d02e0c563a5aa4aca3279b16412f6
+``l1d_slice.def``           27,132,811   648b4b514fb53cef64ce56f02fefd5264bee3d1cd051b60f79f37ab691ff760f
+``l1d_slice.v``             2,545,010    464e9407006a69f0cae6625e8b77cd323ef233d9662b9b530a89c8c247202b00
+``l1d_slice.spef``          35,166,238   3a83ce4573dadf01d833c54facb72e0f4671f144aa91d4def6ac014829bdeeaf
+``l1d_slice.lef``           97,783       f79bbdba0a18d4dad78fd154f43d8860aa8410ab3c1682e3bd9fbc60d347d4f3
+``l1d_slice_slow.lib``      1,692,551    355a859d2f30320f40040e80126f11ce07a24aab08c2efa243d9b16d4ce2ec22
+``l1d_slice_typical.lib``   1,709,578    729cea8c59a418020b7ae1d37ee43a5ebdad1dfa8132c168cb9e0502f317ce8f
+``l1d_slice_fast.lib``      1,723,793    f5fbfef299f3f3a5b1a9c311f6ff361e6c325b96162d86315040e093c56b380c
+``gairdner_l1d.gds``        150,257,424  59b216ce0344c855225932ea1f884548cb4368b5eb99dd60ed48bd3787eed564
+``gairdner_l1d.def``        113,950,886  acb6132f280e75b5dccad78a88c4889d031338be396bfcbc6b7bfa40e8ab21ec
+``gairdner_l1d.v``          5,994,530    caab24993984a0714936259d0daf74beb6a8e4ad4f48f2a2853b8edd3c169016
+``gairdner_l1d.spef``       104,324,597  7d86ec0b7ad23d2b4a4176806cc439104146640b3e101da793482d9b8faf27fa
+==========================  ===========  ==================================================================
+
+The base's constraints and budgets are the same files as the changed
+design's. Its slice views keep the writer's version line.
 
 Build
 -----
 
-====================  ==========  ===========================================================
-Run                   Record      What it built
-====================  ==========  ===========================================================
-F5, T21               release     slice and top from the RTL of ca8ce88 to GDS, the base of
-                                  the change (``make signoff``, 123 minutes)
-E1                    eco         patched RTL, its synthesis, the layout update of the slice,
-                                  its views, the top timed on them and merged
-                                  (``make eco-rtl sim-eco synth-eco eco-slice eco-views
-                                  eco-top``), on a copy of the release build
-====================  ==========  ===========================================================
+Release 1.0 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
+52f24a0 beside the locked limits. It synthesized and laid out both levels,
+wrote the slice's views and collected the base's hand-off on eight threads.
+It then judged the base on seven cores while it applied the patch,
+synthesized the changed slice, laid it out on the routed base, wrote its
+views, timed the top on them, collected the changed hand-off and judged the
+changed design on the other eight.
+
+The base's DEF and netlists equal those of the release build of ca8ce88
+byte for byte, and the changed design's those of run E1, so both layouts
+repeat from the committed files. A first build of the same commit, which a
+restart of the machine stopped during the tops' sign-off runs, gave the
+same sums for every file but the GDS, and its base GDS files equalled those of
+ca8ce88 less the dates of their library and structure records. The GDS
+files of release 1.0 have the same sizes, and their contents were not
+compared again.
 
 The budgets file is written by ``flow/budgets.py`` from the port entries of
 ``signoff/l1d_slice.toml`` and the slice budgets of ``doc/budgets.rst``. The
-generator stops when the two give a different delay for a group, and
-``make handoff-eco`` fails when the committed file differs from a fresh
-generation.
+generator stops when the two give a different delay for a group, or when
+the clock's paragraph gives no latency. ``make handoff`` and ``make
+handoff-eco`` fail when the committed file differs from a fresh generation.
 
 Checks
 ------
 
-=================================================  ============================================
-Check                                              Result
-=================================================  ============================================
-Sign-off of the changed slice                      ``SIGNOFF PASS l1d_slice_eco``, 28 checks,
-                                                   with the changed-cell goal (E1)
-Flat timing, scan shift, four-state reset          pass (``make eco-checks``, E1)
-Top on the changed views, flow's check             setup +10.4 ps (SS), hold +10.6 ps (FF) (E1)
-Committed views against the build (``rebuilt``)    4 of 4 pass, on a copy of the E1 build
-Budgets against a fresh generation                 equal (``make handoff-eco``)
-=================================================  ============================================
+Release 1.0 judged both designs with the sign-off command's release bars,
+and the project's own checks passed on both:
 
-The ``rebuilt`` check ran alone from a clone of the hand-off branch whose
-``build/`` held copies of the E1 build's files::
+=====================  ==========================================================
+Level                  Sign-off verdict
+=====================  ==========================================================
+``l1d_slice``          ``SIGNOFF PASS``, 31 checks, the faults of the own checks
+                       and the ``rebuilt`` budgets among them
+``gairdner_l1d``       ``SIGNOFF PASS``, 31 checks, with the locked die-area goals
+``l1d_slice_eco``      ``SIGNOFF PASS``, 31 checks, with the changed-cell goal
+                       (409 cells, at most 590) and the ``rebuilt`` views and
+                       budgets
+``gairdner_l1d_eco``   ``SIGNOFF FAIL``: 30 checks passed, and the frozen check
+                       stopped on a start that equals the final layout
+=====================  ==========================================================
 
-    PASS  rebuilt      4 of 4 items passed, 4 s
-            pass handoff/l1d_slice.lef: equals build/l1d_slice/eco/l1d_slice.lef
-            pass handoff/l1d_slice_fast.lib: 0 entries differ from build/l1d_slice/eco/l1d_slice_fast.lib
-    SIGNOFF PARTIAL l1d_slice_eco (not signed off): 1 passed; not run: ...
+The own checks are the final layout targets (``make check-final``), flat
+timing across both levels (``make flat-timing``, ``make flat-timing-eco``),
+the scan shift through every chain of both levels and the four-state reset
+run, each on the netlists of its design.
 
-It compares the abstract as text and the timing views entry by entry. A
-committed timing view with one table value changed (87.36 to 97.36) failed
-on that entry, and an abstract without its first line, which names the
-writer and its version, failed as well. ``make eco-views`` now takes that
-line out of the built views, and the committed copies lack it too. The
-``rebuilt`` check then passed again (4 of 4) on copies of the E1 views with
-the line taken out, as the rule now writes them.
+Each hand-off target stops when the budgets that ``flow/budgets.py`` writes
+differ from the committed file. ``make handoff`` was seen to stop so, with
+``handoff: handoff/l1d_slice_budgets.csv differs from flow/budgets.py's
+output``, when it ran on copies of the release's files with one delay of the
+committed file changed, and ``rebuilt`` failed in the same way on an edited
+file before release 1.0.
 
-In the same clone ``make handoff-eco`` collected the files from that copy,
-with the layout's results given to make as old. The slice's DEF and GDS in
-the manifest have the sha256 sums that the changed slice's sign-off report
-lists as its inputs. An edited budgets file (``ev_data`` at 0.500 ns) made
-the target fail, and a budget note of 460 ps against the configuration's
-0.450 ns stopped the generator.
+The DRC deck checks a sample of the top's windows, 361 of 1,805 on the
+default draw, and the other windows are unchecked. Further draws
+(``--seed``) were not run.
 
 Limits
 ------
 
 =====================================  ===================  ====================================
-Figure                                 Limit                Changed design
+Figure                                 Limit                Changed design (release 1.0)
 =====================================  ===================  ====================================
-Slice setup, SS, extracted             at least 0           +36.4 ps (sign-off, E1)
-Slice hold, FF, extracted              at least 0           +3.9 ps (sign-off, E1)
+Slice setup, SS, extracted             at least 0           +36.4 ps (sign-off)
+Slice hold, FF, extracted              at least 0           +3.9 ps (sign-off)
 Cells added and removed in a slice     at most 590 (3%)     409 (2.08%)
-Flat setup, func, SS                   at least 0           +11.2 ps
-Flat hold, func, SS and FF             at least 0           +29.3 ps, +10.1 ps
-Flat clock arrival, top to slices      at most 30 ps apart  8.1 ps (SS)
+Top setup and hold, sign-off           at least 0           +32.5 and +33.0 ps (SS), +9.1 ps (FF)
+Flat timing, both modes, SS and FF     at least 0           setup +11.2 ps (SS), hold +29.3 ps
+                                                            (SS) and +10.1 ps (FF)
 Select path into the column register   at least 0           +14.0 ps (flow's parasitics),
                                                             +41.8 ps (sign-off's)
 Scan shift through every chain         pass                 8 chains in the slice, 76 in the top
 =====================================  ===================  ====================================
 
 Every pin budget is as for the base, since the change adds no pin and no
-stage.
+stage. The two select path figures differ because the flow's extraction
+gives about 8% more capacitance than the sign-off command's on every net
+(``runs/eco.rst``).
 
 Open
 ----
 
-* The changed top's sign-off run passed 28 checks (drop, power, DRC, LVS
-  and the slice's level among them) and stopped on the frozen check, which
-  refuses a start equal to the final layout, as the unchanged top's is. That
-  item stands in ``signoff/pending`` as a ``tool:`` row, ``make eco-top``
-  compares the top's DEF and netlist with the base's in its place, and the
-  run was not made again, so the changed top is open (``runs/eco.rst``).
-* ``make signoff`` has not built the changed design in full. Run E1 was made
-  on a copy of the release build in a clone with no locked limits beside
-  it, so its lock check had nothing to compare.
-* The ``rebuilt`` check compared the committed views with the build they
-  were copied from. Views written by a new build have not been compared.
-* The top's global route leaves tracks over its reserve (R3, in
-  ``signoff/pending``), as in the base.
-* The two extractions differ on the layout update's new nets (+14.0 ps
-  against +41.8 ps on the select path), and the cause was not found.
-* The faults of the own checks' bad cases in ``signoff/l1d_slice.toml`` and
-  ``signoff/gairdner_l1d.toml`` were run only alone (``--only faults`` on a
-  copy of the release build), where all five were caught (4 of 4 at the
-  slice, 1 of 1 at the top), not in a whole sign-off run.
-* ``make handoff`` of the base still hands off the slice's configuration as
-  its budgets, not ``l1d_slice_budgets.csv``.
-* ``scan_en`` and ``clk`` have no row of their own in the budgets. The
-  clock is not budgeted, and ``scan_en`` is held low in the functional mode
-  while it gets 750 ps from the catch-all entry.
+* The changed top is not signed off. Its sign-off run stops at the frozen
+  check, which refuses a start that equals the final layout, as it is for a
+  top that needs no edit. The item stands in ``signoff/pending`` as a fault
+  of the command, and ``make eco-top`` compares the top's DEF and netlist
+  with the base's in its place.
+* The top's global route leaves tracks over its reserve (the review's R3),
+  though detailed routing ends clean (``signoff/pending``).
+* Figures that rest on the memories' typical-only timing views are
+  estimates, at every corner of both levels.
+* The GDS files of release 1.0 were not compared with an earlier build.
+* ``make signoff`` now judges the tops one after the other, since two top
+  runs at once ran out of memory in release 1.0; that form has not been run
+  in full.
+* The DRC deck checked 361 of each top's 1,805 windows.
 
 Rebuilding
 ----------
 
-From a clean checkout, ``make signoff`` builds the base and then the changed
-design and runs the sign-off command on all four configurations. On an
-existing release build the changed design alone is made by::
+From a clean checkout, ``make signoff`` builds and judges both designs and
+collects both hand-offs. On an existing release build the changed design
+alone is made by::
 
-    make eco-rtl synth-eco eco-slice eco-views eco-top
+    make eco-rtl synth-eco eco-slice eco-views eco-top handoff-eco
     signoff run signoff/l1d_slice_eco.toml --out build/signoff/l1d_slice_eco
     signoff run signoff/gairdner_l1d_eco.toml --out build/signoff/gairdner_l1d_eco
-    make eco-checks handoff-eco
+    make eco-checks
 
 The changed top's sign-off reads the slice's report from
 ``build/signoff/l1d_slice_eco``, so the slice must be signed off first. After

@@ -241,6 +241,11 @@ signed off with the configurations of 15305aa (slice) and 4a03d99 (top).
 The slice's slacks are sign-off's, the top's flat timing of the changed
 design, and its layout is that of T21.
 
+Release 1.0, the build of 52f24a0 (``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout), rebuilt F5, T21 and E1 unchanged, with the same DEF
+files and netlists, and its sign-off runs gave the figures of their rows
+(``release.rst``).
+
 P78 to P101 are the placements of the band overflow record, each in a folder
 of its own under the build folder and followed by the global route of ``make
 global-route-top``. P78 is the committed flow and gave the layout of P31,

@@ -3,9 +3,10 @@ Release builds
 
 ``make signoff`` builds both levels from a clean checkout to GDS, writes the
 slice's views from its routed layout, collects the hand-off views, runs the
-sign-off command on each level and then the project's own checks. It was run
-four times, each time in a fresh clone with an empty build folder on eight
-threads.
+sign-off command on each level and then the project's own checks. From
+52f24a0 on it also lays out, hands off and judges the changed design (ECO).
+Each build ran in a fresh clone with an empty build folder, and laid out on
+eight threads.
 
 Commit 09578fa
 --------------
@@ -170,3 +171,100 @@ and their dates were set back into the flow's order before the own checks
 ran, so that nothing was built again. The DRC deck ran on a sample of 361 of
 the die's 1,805 windows, as it does for a die of this size, so the other
 windows are unchecked.
+
+Commit 52f24a0 (release 1.0)
+----------------------------
+
+Release 1.0 is the fifth release build and the first of the changed design.
+It ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the
+locked limits, with the target of 52f24a0: the layout and the base's
+hand-off on eight threads, then the base's slice, top and own checks on
+seven cores while the changed design was laid out, handed off and judged on
+the other eight. The layout of both designs and both hand-offs took
+9 minutes.
+
+A first build of the same commit was stopped by a restart of the machine
+during the tops' sign-off runs, and nothing of it is quoted here but the
+comparison of its GDS files (``doc/handoff.rst``).
+
+It rebuilt the base unchanged: the DEF files, netlists, parasitics and
+slice views of both levels have the same checksums as those of the release
+build of ca8ce88 (``doc/handoff.rst``). The changed slice repeated run E1::
+
+    ECO cells: 19668 in the base, 20021 after, 381 added, 28 removed, 2.08% changed; 1 resized, 2 moved
+    ECO top WC: setup 10.4 ps, hold 33.7 ps
+    ECO top BC: setup 265.5 ps, hold 10.6 ps
+    ECO top: DEF and netlist equal to the base's
+
+Both tops' sign-off runs cut their DRC windows at the same time, and the
+kernel's out-of-memory killer stopped the changed top's run, which then held
+17 GB. The other runs went on, and ``make signoff`` ended with exit status 1.
+The changed top's run was made again alone in the same build folder, on the
+same eight cores, with the same arguments. Since then ``make signoff`` judges
+the tops one after the other (ba88cb1); that form has not been run in full.
+
+The sign-off command, with ``--release``, gave::
+
+    SIGNOFF PASS l1d_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS gairdner_l1d: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS l1d_slice_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL gairdner_l1d_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The changed top fails on the fault of the command that ``signoff/pending``
+lists (``gairdner_l1d_eco:frozen:run``), which a release run does not
+excuse::
+
+    run error frozen.start is the final layout itself
+
+Excerpts of the four reports::
+
+    l1d_slice       setup/func/SS pass 0.035684 ns (at least 0), fill_data[60] to fill_data_q[60]$_DFF_P_/D
+    l1d_slice       hold/func/FF pass 0.003845 ns (at least 0), fill_data[15] to fill_data_q[15]$_DFF_P_/D
+    l1d_slice       handoff/l1d_slice_budgets.csv pass equals build/handoff/l1d_slice_budgets.csv
+    l1d_slice       scan_chains_swapped pass the command exited with 2 and printed 'FAIL chain 2: starts at scan_in[5]'
+    gairdner_l1d    setup/func/SS pass 0.032458 ns (at least 0), u_mq.alloc_addr[15]$_DFF_P_/QN to u_table.g_entry[9].u_entry.close_count[1]$_SDFF_PP0_/D
+    gairdner_l1d    hold/func/FF pass 0.00938 ns (at least 0), fill_data[144] to u_slice2/fill_data[16]
+    gairdner_l1d    drop/VSS pass 1.8797 % (at most 2.5), 13.2 mV at load_slew23058 (597.942, 123.66)
+    gairdner_l1d    fill_credit_no_reset pass the command exited with 2 and printed ': fill_credit is x'
+    l1d_slice_eco   eco_changed_cells pass 409 (at most 590)
+    l1d_slice_eco   placement pass 0 changes
+    l1d_slice_eco   setup/func/SS pass 0.036443 ns (at least 0), fill_data[60] to fill_data_q[60]$_DFF_P_/D
+    l1d_slice_eco   hold/func/FF pass 0.003905 ns (at least 0), fill_data[15] to fill_data_q[15]$_DFF_P_/D
+    l1d_slice_eco   handoff/l1d_slice_budgets.csv pass equals build/handoff/eco/l1d_slice_budgets.csv
+    gairdner_l1d_eco setup/func/SS pass 0.032458 ns (at least 0), u_mq.alloc_addr[15]$_DFF_P_/QN to u_table.g_entry[9].u_entry.close_count[1]$_SDFF_PP0_/D
+    gairdner_l1d_eco hold/func/FF pass 0.009144 ns (at least 0), fill_data[144] to u_slice2/fill_data[16]
+    gairdner_l1d_eco total pass 352.3 mW on the run test=workload,eco=1, mode func, corner TT
+    gairdner_l1d_eco l1d_slice pass build/signoff/l1d_slice_eco/report.json says PASS
+
+The project's own checks passed on both designs::
+
+    pass  SLVT share  425 of 19668 cells, 2.2%, target at most 32.0%
+    pass  SLVT share  5012 of 53781 cells, 9.3%, target at most 32.0%
+    Flat timing func slow: setup 11.2 ps (TNS 0.0), hold 28.8 ps (TNS 0.0)
+    Flat timing func fast: setup 283.0 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+    SCAN SHIFT PASS, 8 chains, 401-bit pattern
+    SCAN SHIFT PASS, 76 chains, 401-bit pattern
+    RESET 4STATE PASS
+
+and on the changed design (``make eco-checks``)::
+
+    Flat timing func slow: setup 11.2 ps (TNS 0.0), hold 29.3 ps (TNS 0.0)
+    Flat timing func fast: setup 282.6 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+    Flat timing shift slow: setup 3726.9 ps (TNS 0.0), hold 29.3 ps (TNS 0.0)
+    Flat timing shift fast: setup 4740.7 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+    SCAN SHIFT PASS, 8 chains, 401-bit pattern
+    SCAN SHIFT PASS, 76 chains, 401-bit pattern
+    RESET 4STATE PASS
+
+The changed top's mutants check passed with 29 of 30 and 19 of 20 caught.
+Its survivor 14 (``buffer_await`` bit 55, line buffer 27's second beat,
+stuck at 1 in ``l1d_fill_check``) is caught by ``+test=regs``, which sends a
+beat that no buffer awaits for every ID, but that run was not among the
+twelve of the changed design's configurations. Commit 657f80b puts it in place of
+``+test=random +seed=3``, and a run of the function checks alone (``--only
+design,bench,coverage,mutants``) at both changed levels then caught 30 of 30
+and 19 of 20 at the top, and 29 of 30 and 20 of 20 at the slice as before.
+The gate-level runs of the new list were not made.
+
+The DRC deck ran on 361 of the top's 1,805 windows at both tops, and on
+36 of the slice's 88. The other windows are unchecked.
