@@ -102,7 +102,10 @@ wrote the slice's views and collected the base's hand-off on eight threads.
 It then judged the base on seven cores while it applied the patch,
 synthesized the changed slice, laid it out on the routed base, wrote its
 views, timed the top on them, collected the changed hand-off and judged the
-changed design on the other eight.
+changed design on the other eight. The kernel stopped the changed top's
+sign-off run for want of memory, since both tops cut their DRC windows at
+once, and the run was made again alone in the same build folder. ``make
+signoff`` now judges the two tops one after the other.
 
 The base's DEF and netlists equal those of the release build of ca8ce88
 byte for byte, and the changed design's those of run E1, so both layouts
