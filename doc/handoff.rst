@@ -154,9 +154,9 @@ committed file changed, and ``rebuilt`` failed in the same way on an edited
 file before release 1.0.
 
 The DRC deck checks a sample of the top's windows, 361 of 1,805 on the
-default draw. Two further draws of each final top (``--seed`` 2 and 3,
-``runs/drc_seeds.rst``) passed, so 724 windows of each top are checked and
-the other 1,081 are not.
+default draw. Four further draws of each final top (``--seed`` 2 to 5,
+``runs/drc_seeds.rst``) passed, so 980 windows of each top are checked and
+the other 825 are not.
 
 Limits
 ------
@@ -196,8 +196,8 @@ Open
 * ``make signoff`` now judges the tops one after the other, since two top
   runs at once ran out of memory in release 1.0; that form has not been run
   in full.
-* The DRC deck checked 724 of each top's 1,805 windows, over three draws.
-  Seeds 4 and 5 were not run.
+* The DRC deck checked 980 of each top's 1,805 windows, over five draws.
+  The other 825 are unchecked.
 
 Rebuilding
 ----------

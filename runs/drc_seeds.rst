@@ -5,8 +5,8 @@ The sign-off command's DRC deck checks a die of the top's size on a sample
 of its windows: 361 of the 1,805 windows of a grid of 95 by 19 (9.92 um
 square, a little more with their overlap), drawn by a seed. Release 1.0 ran
 the deck on the default draw of both final tops. After it we ran the deck
-alone on further draws of the same two GDS files, in the release build,
-seven threads a run::
+alone on four further draws (seeds 2 to 5) of the same two GDS files, in the
+release build, seven threads a run::
 
     signoff run signoff/gairdner_l1d.toml --only drc --seed N -j 7 --out DIR
     python3 flow/drc_windows.py list DIR/drc 942.3 188.46 95 19 > runs/drc_windows/gairdner_l1d_seedN.txt
@@ -26,48 +26,66 @@ Top                   Seed  Verdict  New         Checked in    Minutes
 ``gairdner_l1d``      0     pass     361         361           --
 ``gairdner_l1d``      2     pass     197         558           74
 ``gairdner_l1d``      3     pass     166         724           78
+``gairdner_l1d``      4     pass     139         863           73
+``gairdner_l1d``      5     pass     117         980           76
 ``gairdner_l1d_eco``  0     pass     361         361           --
 ``gairdner_l1d_eco``  2     pass     197         558           76
 ``gairdner_l1d_eco``  3     pass     166         724           73
+``gairdner_l1d_eco``  4     pass     139         863           73
+``gairdner_l1d_eco``  5     pass     117         980           76
 ====================  ====  =======  ==========  ============  ========
 
+Each run passed the deck's three items, with 424,771 to 431,759 markers in
+the rules that stock blocks also break, which the command does not judge.
+The base's seed 5 gave::
+
+    PASS  drc          3 of 3 items passed, 4534 s
+            note: the deck ran on 361 of the die's 1805 windows; --seed draws others
+            note: 430092 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Seeds 4 and 5 of the two tops ran side by side on two sets of seven cores,
+one seed after the other for each top. Sampled every 30 seconds, the
+machine held no more than 12 GB in use, so two DRC runs alone fit where two
+whole top runs (17 GB each) did not.
+
 A seed draws the same windows on both tops, which share the die. The map
-shows how many of the draws took each window, north at the top and west on
-the left (``python3 flow/drc_windows.py map 95 19 runs/drc_windows/gairdner_l1d_seed*.txt``)::
+shows how many of the five draws took each window, north at the top and west
+on the left (``python3 flow/drc_windows.py map 95 19 runs/drc_windows/gairdner_l1d_seed*.txt``)::
 
     gairdner_l1d_seed0.txt: 361 windows, 361 not drawn before, 361 of 1805 in all
     gairdner_l1d_seed2.txt: 361 windows, 197 not drawn before, 558 of 1805 in all
     gairdner_l1d_seed3.txt: 361 windows, 166 not drawn before, 724 of 1805 in all
-    ..1.......1.11..1..22........1.1...11112.11233333333332131.12....2.1.1.1.......1.1...1.1.......
-    1........211.....1.....1.11..1....1.1....11233333331.222..1.2.1..11.........11..11...11.1.2.1.1
-    ........1...1...1..22..1..1....1.....122.13333333332.3312..11.1...11.....1......111....11......
-    1.1...1...1.1.11.2.1.121.11.2111.1....1...33333333321121..11..2.11..11111.1312..111....1..1.1..
-    .1....1.11.1.1......1.11.1.232.1.121.1.3..333333333.323.1.1.111.1..1....1.1...2.....1......2.11
-    ...1.1112....2........221333332333223323213333323333223123233322122112211.1...1..1.............
-    3....1.....11..1.21.11221332333332122322232112..213.322233132232333233313212.111..112....2....1
-    .11.......2.......11.1......1...1..1...111.......21.....11..1.........1.1.1......11......1..1..
-    1..1..1......11.21........1.1.1......21..1...1.1..1..1..1...11....1..1.......12....121....11..1
-    .1..1.........211.13.......1.1.11......1.112.21......11...1.1.1.11....111.1.11.1........1...1..
-    .1.21......11.1.......11......111......1....1.1.1.1.1.1..1...11..1.....1......2..11.....1..11..
-    .1....1.11.11...1..........2..1.1111...1.1.1............11.11.....1..121.11...1..1.1..1.....1..
-    .1.1...11..1.2...1...11.....2.....1.....11111.....11.............1..1.1..11.......1.1.1.1....1.
-    1.1.....1..1.........1.1..1.1.11....1..11.........1..1......2..1...1....1.11..11..11.2.........
-    ..........2.1....1..........1.........2.1.....1......1121.....11...........1..1.121111.2111...1
-    ....12.1...1...111....1..........121.1....1....1......211......1..1...1.11...2.1.....1..111..1.
-    ......1..........1..1......1...............1.1.1.1....12....11...2.1....13............1.11...11
-    ......1....1..1.1.1121.1.1.112...2...2212122...22112..21.1.111......1321112121.........11..1.21
-    ..1....1.11......1223.1.2.13.111..12312.22..2111.22213113211213.21.2111.23122..1..........11..1
+    gairdner_l1d_seed4.txt: 361 windows, 139 not drawn before, 863 of 1805 in all
+    gairdner_l1d_seed5.txt: 361 windows, 117 not drawn before, 980 of 1805 in all
+    .11....1..1.11..1.222.11....1112...13114.22355555555354332.13....2.1.111...11..1121..1.1......1
+    1........2111....1..1..1.21.12..1.1.21...22255555552.3332.1.211.111........121..21.1.11.112.2.2
+    .1.1..111.1.1.1.1..222.1..1....1..111132115555555553.45222.12.1...11..1.111.1...112....11......
+    1.1.1.1...1.1.1113.1.24221112211.1...121..55555555531241..211.2.11.211211234121.111....1..1.1..
+    .1....111111.1.1.1..1.21.2.343121122.215125555555551425.1.1.12211..1.1.11.1...3..1..1......2.11
+    .1.1.221211.121...1...433545532545445435325455545555445335455543232222421221..1..1........1.111
+    4.1..1....111..1.3222344255455555423352435312311334.43435434435455543453533311111.212111.2..1.1
+    .111.1...12..1....21.21.....1...1.111..211...1..1221....11..221.......1.1.1...1..12.1...11..1..
+    1.111.1......11.22.....1.21.1.1....1.21.12...2.2.11..1..1...11....1..1.......22..1.121....211.1
+    .1.11...1.....211.1321..11.1.1.111.....1.112.21......11..11.1.2.11...112112.11.11.11....1...11.
+    .3121.2.1.11111..1..1111..1...111...1111....1.111.1.1.1..2...111.1..1..111..1.2.121...1.1.111..
+    .1....1.12.11...1........1.21.1.1111.1.212.1...11.1.....11211..1..1..121.12...1..111.112....1..
+    .1.1...111.1.2...11..11...2.4.....1.....11211.....111..11........1..211..11...1...1.1.113....11
+    1.2...1.1.11.........1.1.22.1.11112.1..1111.....1.1.11......2..1...1....1.111.11..11.2.1.......
+    ..........211....21....11...1.........211..1..1......1131...1.12........1..1.11.121112.41221.11
+    ....2211...21..111.1..1.1..1.....121.1....11...1.1..1.211......1..111.1.21..12.1..1..12.3111.11
+    ..1...111..1...1111.1.....11.............11111.1.1.1.113..1.11..12.1....13.1.......1..2112...11
+    .....111...11.1.111142.2131113...3.1.422313311.33323.13121.211.111123532224233.1....1..11.11.22
+    ..211..1.11......1334.222123.1211.134222331.2211143323214322225131242212342422.1........1.21..1
 
 The draw is not uniform. Windows of the north band, above all at its centre
 and along its lowest rows, are taken by most draws, and those over the
-slices and the south band far less often.
+slices and the south band far less often. Each further draw adds fewer new
+windows (197, 166, 139, 117).
 
-Not run
--------
+Not checked
+-----------
 
-Seeds 4 and 5 of both tops were not run, for lack of machine time: each run
-took 73 to 78 minutes on seven threads, after the release build and beside
-it. The windows that no draw took, 1,081 of the 1,805, are unchecked on
-both tops. The base's seed 2 was listed by a working copy of
+The windows that no draw took, 825 of the 1,805, are unchecked on both
+tops. The base's seed 2 was listed by a working copy of
 ``flow/drc_windows.py`` before it was committed; both give the same lists of
 the default draws.

@@ -268,5 +268,6 @@ The gate-level runs of the new list (``--only gatesim``, 24 of 24 at each
 changed level) passed on the synthesized and routed netlists of this build.
 
 The DRC deck ran on 361 of the top's 1,805 windows at both tops, and on
-36 of the slice's 88. The other windows are unchecked on that draw. Two further draws of each top
-passed (``runs/drc_seeds.rst``).
+36 of the slice's 88. The other windows are unchecked on that draw. Four further draws of each
+top (seeds 2 to 5) passed, which leaves 825 windows of each top unchecked
+(``runs/drc_seeds.rst``).
