@@ -80,9 +80,10 @@ release-judge-eco:
 	$(MAKE) -j 1 -k eco-checks CORES=$(ECO_CORES) || status=1; \
 	exit $$status
 
-# A top's sign-off run held 17 GB while it cut its DRC windows, and two at
-# once ran out of the machine's 48 GB, so the tops are judged one after the
-# other on every core. Each reads its slice's report.
+# A top's sign-off run holds up to 30 GB in its first half hour, while most
+# of its checks run at once, and two at once ran out of the machine's 48 GB,
+# so the tops are judged one after the other on every core. Each reads its
+# slice's report.
 release-judge-tops:
 	status=0; \
 	taskset -c $(ALL_CORES) signoff run signoff/gairdner_l1d.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \

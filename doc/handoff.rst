@@ -103,8 +103,8 @@ It then judged the base on seven cores while it applied the patch,
 synthesized the changed slice, laid it out on the routed base, wrote its
 views, timed the top on them, collected the changed hand-off and judged the
 changed design on the other eight. The kernel stopped the changed top's
-sign-off run for want of memory, since both tops cut their DRC windows at
-once, and the run was made again alone in the same build folder. ``make
+sign-off run for want of memory while both tops were judged at once, and
+the run was made again alone in the same build folder. ``make
 signoff`` now judges the two tops one after the other.
 
 The base's DEF and netlists equal those of the release build of ca8ce88
@@ -194,8 +194,9 @@ Open
   estimates, at every corner of both levels.
 * The GDS files of release 1.0 were not compared with an earlier build.
 * ``make signoff`` now judges the tops one after the other, since two top
-  runs at once ran out of memory in release 1.0; that form has not been run
-  in full.
+  runs at once ran out of memory in release 1.0. Only that part of it has
+  run since, on release 1.0's layouts (``runs/release.rst``), and it gave the
+  same verdicts with at most 30 GB in use.
 * The DRC deck checked 980 of each top's 1,805 windows, over five draws.
   The other 825 are unchecked.
 

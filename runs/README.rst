@@ -244,8 +244,10 @@ design, and its layout is that of T21.
 Release 1.0, the build of 52f24a0 (``make signoff SIGNOFF_ARGS=--release``
 from a clean checkout), rebuilt F5, T21 and E1 unchanged, with the same DEF
 files and netlists, and its sign-off runs gave the figures of their rows
-(``release.rst``). The DRC deck's further draws of both final tops are in
-``drc_seeds.rst``.
+(``release.rst``). The tops' part of ``make signoff`` ran again at f7aafed
+on the layouts of release 1.0, one top after the other, with the same
+verdicts (``release.rst``). The DRC deck's further draws of both final tops
+are in ``drc_seeds.rst``.
 
 P78 to P101 are the placements of the band overflow record, each in a folder
 of its own under the build folder and followed by the global route of ``make

@@ -46,7 +46,7 @@ The base's seed 5 gave::
 Seeds 4 and 5 of the two tops ran side by side on two sets of seven cores,
 one seed after the other for each top. Sampled every 30 seconds, the
 machine held no more than 12 GB in use, so two DRC runs alone fit where two
-whole top runs (17 GB each) did not.
+whole top runs did not (one held up to 30 GB, ``runs/release.rst``).
 
 A seed draws the same windows on both tops, which share the die. The map
 shows how many of the five draws took each window, north at the top and west

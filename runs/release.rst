@@ -271,3 +271,46 @@ The DRC deck ran on 361 of the top's 1,805 windows at both tops, and on
 36 of the slice's 88. The other windows are unchecked on that draw. Four further draws of each
 top (seeds 2 to 5) passed, which leaves 825 windows of each top unchecked
 (``runs/drc_seeds.rst``).
+
+Commit f7aafed: the tops one after the other
+--------------------------------------------
+
+Since ba88cb1, ``make signoff`` judges the two tops one after the other on
+all fifteen cores (``release-judge-tops``), where release 1.0 ran them side
+by side and lost the changed top's run to the kernel's out-of-memory killer.
+We ran that target alone in a clone of f7aafed whose build folder was
+release 1.0's, after its reports had been copied aside, so its layouts,
+views and slice reports were those of 52f24a0::
+
+    make release-judge-tops SLICE_VIEW_STAGE=6_final SIGNOFF_ARGS=--release
+
+It took 130 minutes, 68 for the base's top and 62 for the changed top, on
+fourteen threads. Sampled every 30 seconds, the machine held 16 to 30 GB in
+use in each top's first half hour, while most checks run at once, and about
+12 GB for the rest, when the DRC deck runs alone. Two tops at once therefore
+run out of memory early in their runs, not in the DRC windows as the record
+of release 1.0 above supposed. The verdicts were those of release 1.0::
+
+    SIGNOFF PASS gairdner_l1d: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL gairdner_l1d_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+    error run: frozen.start is the final layout itself
+
+The base top's 264 items have the same status and text as in release 1.0.
+The changed top's differ only where its bench list changed in 657f80b:
+``+test=regs`` passed on RTL and both netlists in place of ``+test=random
++seed=3``, and the mutants check caught 30 of 30 where release 1.0 caught
+29 (mutant 14 survived there), and 19 of 20 control mutants as before::
+
+    mutants/all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants/control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    setup/func/SS pass 0.032458 ns (at least 0), u_mq.alloc_addr[15]$_DFF_P_/QN to u_table.g_entry[9].u_entry.close_count[1]$_SDFF_PP0_/D
+    hold/func/FF pass 0.009144 ns (at least 0), fill_data[144] to u_slice2/fill_data[16]
+
+The control survivor is mutant 102 (``ev_`` outputs while ``ev_valid`` is
+low), which the specification leaves unspecified. The frozen check was also
+run alone (``--only frozen``) on the same layout and stopped the same way,
+so its ``tool:`` row stays.
+
+The rest of ``make signoff`` (layout, hand-offs, slices and the own checks)
+was not run again at this commit: only the tops' part of the changed target
+has run.
