@@ -137,8 +137,23 @@ Both register means meet the budget of 675 ps at SS and 420 ps at FF, and
 each level's spread (64 and 62 ps at SS, 45 and 38 ps at FF) lies inside
 its 90 and 70 ps. The trunk reaches the slice pins 58 ps earlier than its
 budget, but the slice's own tree takes 196 ps, 16 ps over its share of
-180 ps. The slice is 23 um wider than the base's, and the tree's depth was
-not traced further. The total still meets the budget.
+180 ps. The total still meets the budget.
+
+The slice's tree was traced afterwards in OpenSTA on the routed slices
+alone, at SS with their extracted parasitics and the clock's source latency
+set to 0, C8's slice against release 1.0.1's (F5). The mean clock arrival
+at the 2,704 registers is 205.4 ps in C8 and 191.0 ps in F5 (latest 216.6
+and 206.5 ps). In F5 the ``clk`` port's net drives three cells directly:
+two BUFx12 that feed the entries' clock gates and the first buffer of the
+registers' tree. In C8 the tree builder put one more buffer at the root
+(``clkbuf_0_clk``, a BUFx12 27 um below the pin, 47.9 ps on the latest
+path), which drives four BUFx12 to the clock gates in the middle of the
+die and the registers' tree. Below it the path has the same stages as
+F5's, each a few picoseconds faster on smaller loads. The extra root stage
+is the difference; the wider die (99.7 um against 76.8 um) with the pin at
+its north edge and the clock gates spread over three columns gave the
+builder a fourth branch. A tree that keeps the port driving the branches
+directly was not tried.
 
 Budget pins
 -----------
