@@ -171,7 +171,7 @@ T19    54e61d1        gairdner_l1d    20           GDS          +31.6      0    
 T20    ca8ce88        gairdner_l1d    20           GDS          +11.2      0         +10.1    49        0      --          53,781  closure_margin.rst
 T21    ca8ce88        gairdner_l1d    20           GDS          +11.2      0         +10.1    49        0      --          53,781  release.rst
 T22    (trial)        gairdner_l1d    20           GDS          +11.2      0         +7.7     38        0      --          51,537  closure_margin.rst
-E1     500d0fb        l1d_slice       20           GDS          +36.4      0         +3.9     --        0      2,812       20,015  eco.rst
+E1     500d0fb        l1d_slice       20           GDS          +36.4      0         +3.9     --        0      2,812       20,021  eco.rst
 E1     500d0fb        gairdner_l1d    20           GDS          +11.2      0         +10.1    --        0      --          53,781  eco.rst
 C1     4e5004c        l1d_slice       20           placement    +88.1      0         -10.8    740       --     2,679       18,606  compact_placement.rst
 C1     4e5004c        gairdner_l1d    20           placement    +45.5      0         +2.0     49        --     4,934       35,296  compact_placement.rst
