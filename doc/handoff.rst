@@ -21,8 +21,8 @@ handoff-eco`` the changed design in ``build/handoff/eco``. Both are part of
 The compact derivative (floorplan notes, Compact derivative) is collected
 the same way by ``make handoff-compact`` in ``build/compact/handoff``, as
 part of ``make signoff-compact``. Its budgets file is written from the
-section Compact slice budgets of ``doc/budgets.rst``. It has not been signed
-off.
+section Compact slice budgets of ``doc/budgets.rst``. Release 2.0 signed it
+off at both levels.
 
 ==============================  ==========================================================
 File                            Contents
@@ -232,9 +232,34 @@ south pins of the floorplan notes (Compact derivative, Placed arrangement)
 on M5 and its supply pins on the M6 straps. The top's GDS merges the compact
 slice's.
 
-The build of runs C8 (slice) and C10 (top) collected them, and the compact
-slice's sign-off run passed on that build (``runs/compact_signoff.rst``).
-No release of the derivative has been built, so no sums are given here.
+Release 2.0 (commit a6e108c, ``runs/release.rst``) collected them from a
+clean checkout, with the layouts of runs C8 (slice) and C10 (top), and
+signed both levels off. Its manifest:
+
+==========================  ===========  ================================================================
+File                        Bytes        sha256
+==========================  ===========  ================================================================
+``gairdner_l1d.def``        95,727,263   7e3a2257c8afe271dc9c4b492eebac46b503b86bd23f39e7eb6df208ffcf6721
+``gairdner_l1d.func.sdc``   1,790        197e5ea09315d00a30dbae6d5072de5e88d467a0e3c044c0b606793afb665a2e
+``gairdner_l1d.gds``        137,468,912  a01a7015c5f4c5241b29aab1ca439c7877fffe8100e0020063b827923181522f
+``gairdner_l1d.shift.sdc``  824          2b3cd9d3cbb9c9f14c06ccff8a59c56b9f3d551ad778c996eec5e5e2371c16c6
+``gairdner_l1d.spef``       114,398,525  eed4bdc3ab27fe25d544e89b89e7a606a00e6fa7a7d5788b036f4423a6dbd896
+``gairdner_l1d.v``          6,410,607    3b1444773a2458406e13346e57fc9d799a1506cb5c43f21e86a03898a98d5bed
+``l1d_slice.def``           27,981,498   be5e5d1ecba8c3d4382ebd1181d1e9dbac8c4e15c156de09a60068a999d32ad5
+``l1d_slice.func.sdc``      1,849        7bfb13cb6457b1355d08da3707734c5cefdb623e7c2943178cc97422d0e2cbb9
+``l1d_slice.gds``           34,117,346   ae9cb70bf15caa69df6b577e7f0b48f808ab685ad0a9c49fcacc9e9418bc1aba
+``l1d_slice.lef``           96,417       20e43210cb4188016ac41d5e22c8da48ddae08122193ca1b68ea658aaf26cb8b
+``l1d_slice.shift.sdc``     1,116        e215d7813a2d58d6e1ab8810c2c30255d945aab7f9468e97a618f52cd87ec53d
+``l1d_slice.spef``          34,796,261   e91c628a79d29262a878f0dddcfe0ccef908f31cc63fd264782661e859a75a29
+``l1d_slice.v``             2,610,546    e6ed1c4014bc68e94b31b54ab7929cba1421c0399bbdeb9b3fe53c479ffd906b
+``l1d_slice_budgets.csv``   4,999        6fb31f1efd2e42d94813c2355f63d0a7bcec84e9ab6b8d3769b75eb8a19c3d85
+``l1d_slice_fast.lib``      1,706,038    b729aa39d2f75dd361e191ed5f323aeb3b4e967e68599d65cb85808c542ebfcb
+``l1d_slice_slow.lib``      1,725,713    da777eacf44cad75b827cc45a8c82bab2a6c682808a9394f09fb873caef38fdc
+``l1d_slice_typical.lib``   1,727,264    b74fe94e56f4578682250da2d5d856c06e126b8c2bae605a030ac5e31b79a7bf
+==========================  ===========  ================================================================
+
+The GDS sums are those of the files without the merge's write times
+(``flow/gds_untimed.py``), as in the base's hand-off.
 
 Rebuilding
 ----------

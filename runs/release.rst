@@ -377,3 +377,65 @@ and on the changed design flat timing gave setup +11.2 ps at SS and hold
 +29.3 ps at SS and +10.1 ps at FF, with the same scan and reset results. No
 sign-off figure moved, so ``runs/signoff.csv`` was not written again. The
 DRC deck ran on the default draw of windows, as in release 1.0.
+
+Commit a6e108c (release 2.0)
+----------------------------
+
+Release 2.0 is the compact derivative. It ran ``make signoff-compact
+SIGNOFF_ARGS=--release`` in a clean clone of a6e108c beside the locked
+limits, with an empty build folder and an empty home folder, on eight
+threads (cores 0 to 7), from 09:39 to 10:28 UTC (49 minutes). The layouts of
+both levels and the hand-off took 3 minutes, the slice's sign-off run 8, the
+top's 35 and the own checks 4. An earlier release build of 11957d8 had laid
+out both levels and passed the slice when its machine was stopped during the
+top's sign-off run, so it gave no verdict and is not quoted.
+
+It rebuilt the slice of C8 and the top of C10 unchanged: 20,202 and 58,690
+cells (1,636 and 6,736 hold buffers, counted in the DEF files), the same
+global-route overflow (17 and 41 tracks) and every figure of
+``runs/signoff.csv`` equal to the rows that C8's and C10's sign-off runs
+wrote, which the record check compares. The sign-off command, with
+``--release``, gave::
+
+    SIGNOFF PASS l1d_slice_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS gairdner_l1d_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpts of both reports::
+
+    l1d_slice_compact     setup/func/SS pass 0.026169 ns (at least 0), fill_data[38] to fill_data_q[38]$_DFF_P_/D
+    l1d_slice_compact     hold/func/FF pass 0.007347 ns (at least 0), g_entry[13].u_entry.data[25]$_DFFE_PP_/QN to g_entry[11].u_entry.data[30]$_DFFE_PP_/SI
+    l1d_slice_compact     goals die_area_um2 pass 8375 (at most 8410)
+    l1d_slice_compact     rebuilt 2 of 2 items passed
+    gairdner_l1d_compact  setup/func/SS pass 0.013412 ns (at least 0), ev_ready to u_evict.g_data_lane[3].out_q[59]$_DFF_P_/D
+    gairdner_l1d_compact  hold/func/FF pass 0.010822 ns (at least 0), u_table.g_entry[19].u_entry.line[31]$_DFFE_PP_/QN to u_table.g_entry[6].u_entry.line[32]$_DFFE_PP_/SI
+    gairdner_l1d_compact  port_skew/func/SS/clk pass 0.045809 ns (at most 0.0588), u_mq.alloc_victim_addr[6]$_DFF_P_/CLK at 0.5937, mean 0.6396; 0 of 1561 port registers over
+    gairdner_l1d_compact  drop/VDD pass 2.0627 % (at most 2.5), 14.4 mV at u_slice1 (459.261, 53.007)
+    gairdner_l1d_compact  drop/VSS pass 2.491 % (at most 2.5), 17.4 mV at load_slew29320 (260.172, 99.36)
+    gairdner_l1d_compact  total pass 355.5 mW on the run test=workload,eco=1, mode func, corner TT
+    gairdner_l1d_compact  mutants/all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    gairdner_l1d_compact  mutants/control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    gairdner_l1d_compact  levels l1d_slice pass build/signoff/l1d_slice_compact/report.json says PASS
+    gairdner_l1d_compact  goals die_area_um2 pass 1.3342e+05 (at most 1.35e+05)
+    note: the deck ran on 279 of the die's 1394 windows; --seed draws others
+
+The project's own checks then passed (``make checks-compact``)::
+
+    pass  utilization  57.1% of the core, target 48.0 to 62.0%
+    pass  SLVT share  85 of 20202 cells, 0.4%, target at most 32.0%
+    pass  utilization  56.2% of the core, target 45.0 to 62.0%
+    pass  SLVT share  11432 of 58690 cells, 19.5%, target at most 32.0%
+    Flat timing func slow: setup 15.8 ps (TNS 0.0), hold 23.6 ps (TNS 0.0)
+    Flat timing func fast: setup 264.5 ps (TNS 0.0), hold 8.2 ps (TNS 0.0)
+    Flat timing shift slow: setup 3933.6 ps (TNS 0.0), hold 23.6 ps (TNS 0.0)
+    Flat timing shift fast: setup 4819.8 ps (TNS 0.0), hold 8.2 ps (TNS 0.0)
+    Clock arrival func slow: top 649.1 ps (600.0 to 672.7, 3694 registers), slices 638.4 ps (606.3 to 669.3, 21584 registers), -10.7 ps apart
+    Clock arrival func slow: slice pins 442.6 ps, slices' insertion 195.8 ps
+    Clock arrival func fast: top 384.8 ps (351.6 to 397.6, 3694 registers), slices 378.8 ps (359.5 to 395.4, 21584 registers), -6.0 ps apart
+    SCAN SHIFT PASS, 8 chains, 401-bit pattern
+    SCAN SHIFT PASS, 76 chains, 401-bit pattern
+    RESET 4STATE PASS
+
+``make signoff-compact`` ended with exit status 0. The hand-off manifest of
+this build is in ``doc/handoff.rst`` (Compact derivative). The DRC deck ran
+on the default draw of the top's windows, and the further draws are in
+``runs/drc_seeds.rst``.
