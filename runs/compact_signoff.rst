@@ -4,9 +4,11 @@ Compact sign-off
 The sign-off command ran on the compact derivative's routed slice of C8 and
 top of C10 (``runs/compact_route.rst``), in the build of those runs at
 58e8f4b, one level after the other on fourteen threads, and both levels
-passed. These are the first
-sign-off runs of the derivative. They are not a ``make signoff-compact``
-from a clean checkout, which has not run.
+passed. These were the first
+sign-off runs of the derivative. Release 2.0 later ran ``make
+signoff-compact --release`` from a clean checkout of a6e108c, rebuilt both
+layouts unchanged and passed both levels and the own checks with the same
+figures (``runs/release.rst``).
 
 Slice
 -----
@@ -102,9 +104,7 @@ further seed had finished when this record was written.
 Not run
 -------
 
-* ``make signoff-compact`` from a clean checkout, and its own checks in
-  that build (the own checks ran on C10's build, ``runs/compact_route.rst``).
-* DRC on further seeds of the compact top. The other 1,115 windows of the
-  default draw's die are unchecked.
 * The VSS drop keeps 0.01 points of its share, and no change of the grid
   was tried.
+* The DRC deck's further draws of the compact top are in
+  ``runs/drc_seeds.rst``. Windows that no draw took are unchecked.
