@@ -97,7 +97,27 @@ The compact top's die (816.75 x 163.35 um) has 1,394 windows in a grid of
 82 by 17, of which its sign-off run (``runs/compact_signoff.rst``) checked
 the 279 of the default draw. ``flow/drc_windows.py list DIR/drc 816.75
 163.35 82 17`` found those 279 (``runs/drc_windows/gairdner_l1d_compact_seed0.txt``).
-Seeds 2 and 3 were started side by side on seven cores each, on the same
-GDS, and stopped after 37 minutes with 105 of their 279 windows done, for
-want of time. They gave no verdict, so 1,115 windows of the compact top are
-unchecked.
+Seeds 2 and 3 were first started side by side on seven cores each, on the
+same GDS, and stopped after 37 minutes with 105 of their 279 windows done,
+for want of time. They ran again whole on the GDS of release 2.0
+(``runs/release.rst``), side by side on cores 0 to 6 and 8 to 14, seven
+threads a run, and both passed:
+
+====  =======  ==========  ============  ========
+Seed  Verdict  New         Checked in    Minutes
+               windows     all
+====  =======  ==========  ============  ========
+0     pass     279         279           --
+2     pass     146         425           28
+3     pass     106         531           28
+====  =======  ==========  ============  ========
+
+Seed 2 gave::
+
+    PASS  drc          3 of 3 items passed, 1726 s
+            note: the deck ran on 279 of the die's 1394 windows; --seed draws others
+            note: 328984 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Seed 3 gave 327,273 markers in those rules. The lists are
+``runs/drc_windows/gairdner_l1d_compact_seed{0,2,3}.txt``. 531 of the
+compact top's 1,394 windows are checked, and the other 863 are not.
