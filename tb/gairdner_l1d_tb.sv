@@ -1797,8 +1797,7 @@ module gairdner_l1d_tb;
     end
 
     // THE FORCING POINT MOVES WITH THE BOUND
-    // Bound 0 is only reported: whether a wait of zero cycles forces at once
-    // or after the first blocked cycle is not settled.
+    // A bound of 0 acts as 1.
     begin
       int bounds [7];
       longint offsets [7];
@@ -1831,6 +1830,9 @@ module gairdner_l1d_tb;
                          bounds[k], first_miss - watch_from, offsets[1] + 1));
       end
       $display("REPORT forced_victim_read_offset bound0 %0d others %0d", offsets[0], offsets[1]);
+      if (offsets[0] != offsets[1] + 1)
+        fail($sformatf("victim bound 0 forced the read %0d cycles after the castout, bound 1 after %0d",
+                       offsets[0], offsets[1] + 1));
 
       stored[0] = make_line(10, 4, 0);
       stored[1] = make_line(10, 1, 0);
@@ -1868,7 +1870,32 @@ module gairdner_l1d_tb;
                          bounds[k], first_st_low - record.last_beat(), offsets[1] + 1));
       end
       $display("REPORT forced_install_offset bound0 %0d others %0d", offsets[0], offsets[1]);
+      if (offsets[0] != offsets[1] + 1)
+        fail($sformatf("install bound 0 forced the install %0d cycles after its last beat, bound 1 after %0d",
+                       offsets[0], offsets[1] + 1));
       watch_from = NEVER;
+    end
+
+    // NOTHING IN THE WAY AT BOUND 0
+    // An install and a victim read that nothing holds back are not forced.
+    begin
+      buffer_record record;
+      reg_write(REG_CONTROL, {20'd0, 4'd0, 4'd0, 4'd7});
+      victims[1] = make_line(15, 28, 0);
+      install(victims[1], 9);
+      store(victims[1], 0, '1, rng.wide());
+      wait_idle();
+      reg_read(REG_FORCED, prior);
+      install(make_line(15, 29, 0), 9);
+      alloc(make_line(13, 28, 0), 9, 0, fill, line_buffer);
+      castout = record_of(line_buffer);
+      record = record_of(fill);
+      wait_done(castout);
+      wait_done(record);
+      wait_idle();
+      reg_read(REG_FORCED, latest);
+      if (latest != prior)
+        fail($sformatf("bounds of 0: FORCED went from %h to %h with nothing in the way", prior, latest));
     end
     reg_write(REG_CONTROL, CONTROL_RESET);
     drain();
