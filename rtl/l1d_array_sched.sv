@@ -56,6 +56,15 @@ module l1d_array_sched
     in_reset <= !rst_n_stage2;
   end
 
+  // BOUNDS
+  // A bound of 0 is taken as 1, so that a wait of no cycles never forces.
+  // CONTROL still reads back the field as written.
+  logic [3:0] install_limit;
+  logic [3:0] victim_limit;
+
+  assign install_limit = (install_bound == 4'd0) ? 4'd1 : install_bound;
+  assign victim_limit = (victim_bound == 4'd0) ? 4'd1 : victim_bound;
+
   // INSTALL CANDIDATE
   // The candidate is chosen from registered state only. The store of the
   // slot, which comes out of its match late, can only veto it.
@@ -118,8 +127,8 @@ module l1d_array_sched
     logic [3:0] wait_next;
 
     assign wait_next = (install_wait[e] == 4'd15) ? 4'd15 : install_wait[e] + 4'd1;
-    assign install_late[e] = install_ready[e] && (install_wait[e] >= install_bound);
-    assign install_late_next[e] = install_ready[e] && (wait_next >= install_bound);
+    assign install_late[e] = install_ready[e] && (install_wait[e] >= install_limit);
+    assign install_late_next[e] = install_ready[e] && (wait_next >= install_limit);
 
     always_ff @(posedge clk) begin
       if (in_reset || !install_ready[e] || install_issue[e]) begin
@@ -145,7 +154,7 @@ module l1d_array_sched
     logic [NUM_MEMORIES-1:0] memory;
 
     assign memory = memory_select(line_index[j][0], line_way[j][3:2]);
-    assign victim_late[j] = victim_ready[j] && (victim_wait[j] >= victim_bound);
+    assign victim_late[j] = victim_ready[j] && (victim_wait[j] >= victim_limit);
     assign victim_request[j] = victim_ready[j] && (victim_late[j] || !(|(memory & load_memories)));
 
     always_ff @(posedge clk) begin
