@@ -1,8 +1,10 @@
 # RAIL VIAS UNDER THE CENTRE KEEP-OUT
-# Under the centre keep-out of the north band, where the placer puts no logic,
-# the rails are joined to M5 on every fourth strap only. Each via stack from
-# M2 to M5 takes an M4 track at every rail, and global routing was one track
-# short on the strap columns there.
+# Under the centre keep-out of the north band, where the global placer puts
+# no logic, the rails are joined to M5 on every fourth strap only. Each via
+# stack from M2 to M5 takes an M4 track at every rail, and global routing was
+# one track short on the strap columns there. Repair buffers of the band's
+# long wires are still legalized into the keep-out, so BAND_VIA_STRAP_STEP
+# can keep a denser set where their rails drop too far.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -18,6 +20,10 @@ set zone_y0 $row_top
 set zone_y1 [expr { $row_top + $height }]
 
 lassign $::env(PDN_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set strap_step 4
+if { [info exists ::env(BAND_VIA_STRAP_STEP)] } {
+  set strap_step $::env(BAND_VIA_STRAP_STEP)
+}
 set strap_x0 [expr { double([$core xMin]) / $dbu + $strap_offset }]
 set removed 0
 set kept 0
@@ -44,7 +50,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set strap [expr { int(floor(($x - $strap_x0) / $strap_pitch)) }]
-      if { $strap % 4 == 0 } {
+      if { $strap % $strap_step == 0 } {
         incr kept
       } else {
         odb::dbSBox_destroy $box

@@ -33,6 +33,10 @@ export MACRO_ROWS_HALO_X = 1.02
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/band_vias.tcl
+# The keep-out's rails join M5 on every second strap. With every fourth, the
+# repair buffers legalized into the keep-out's lowest rows took the top's VSS
+# drop to 2.62% (C11).
+export BAND_VIA_STRAP_STEP = 2
 export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
