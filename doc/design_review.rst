@@ -258,9 +258,11 @@ failing case. The faults and what was done about them:
        on the M5 strap columns in the lowest rows of the band, where each
        rail via stack takes an M4 track.
      - medium
-     - Under the centre keep-out, where no logic is placed, the rails are
-       joined to M5 on every fourth strap only. The band height rests on
-       P1 to P6, where 45 um overflowed.
+     - Under the centre keep-out, where the global placer puts no logic,
+       the rails are joined to M5 on every fourth strap only. The band
+       height rests on P1 to P6, where 45 um overflowed. The compact top
+       joins them on every second strap, since repair buffers are
+       legalized there (C12).
      - ``make global-route-top`` at 12 and 20 buffers
    * - D6
      - The IR budgets were 3.5 and 17.5 mV, shares of 0.7 V. At the slow
@@ -510,7 +512,10 @@ routing. The reading ran nothing.
        the grid is fixed, and a failure is taken by the grid, since the bump
        model is the specification's.
      - the ``ir`` check of the compact top's sign-off run: 2.06% of VDD and
-       2.49% of VSS, 0.01 points inside the share (record Compact sign-off)
+       2.49% of VSS, 0.01 points inside the share (record Compact sign-off);
+       the top laid out again with the mended scheduler failed at 2.62% of
+       VSS (C11), and with the keep-out's rails on every second strap gave
+       2.06% and 1.82% in release 2.1 (C12, record CONTROL bounds of 0)
    * - C6
      - C1's fix is not in the flow. The plan routes the 43 late broadcasts,
        ``fill_id``, ``fill_beat`` and ``ev_ready`` on M6, but no setting or

@@ -1182,6 +1182,13 @@ the grid takes the change: full rail via stacks under the keep-out where the
 trial global route allows them, then a denser M9 mesh, whose straps carry the
 current north and south from each row.
 
+The check passed on C10 at 2.49% of VSS. The top laid out again with the
+mended scheduler (C11) failed it at 2.62%, at repair buffers of the band's
+long wires that the legalizer had placed in the keep-out's lowest rows. The
+rails under the keep-out now meet M5 on every second strap
+(``BAND_VIA_STRAP_STEP = 2``), which gave 1.82% on C12 and two more tracks of
+global-route overflow, with a clean detailed route.
+
 Placed arrangement
 ~~~~~~~~~~~~~~~~~~
 

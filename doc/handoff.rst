@@ -3,11 +3,12 @@ Hand-off
 
 We hand off GAIRDNER-L1D twice from one build: the frozen design (the base)
 and the design with the late change of the specification (Interface,
-Same-cycle store merge (ECO)) laid out on it. Both come from release 1.0.1,
-a ``make signoff`` of commit fe900bb in a clean checkout, which rebuilt the
-layouts of release 1.0 (52f24a0) unchanged (``runs/release.rst``). The base
-is the layout of the slice F5 and the top T21. The changed design is the ECO of run E1 (``runs/eco.rst``) on that
-base. The slice takes the changed netlist through the router's layout
+Same-cycle store merge (ECO)) laid out on it. Both come from release 1.1,
+a ``make signoff`` of commit a4277af in a clean checkout (``runs/release.rst``).
+The base is the layout of the slice F5, which release 1.1 rebuilt unchanged,
+and the top T23, laid out again from synthesis after the mended install and
+victim read scheduler (``runs/control_bounds.rst``). The changed design is
+the ECO of run E1 (``runs/eco.rst``) on that base. The slice takes the changed netlist through the router's layout
 update, with 409 cells added and removed, and the top keeps its netlist and
 layout and is merged with the changed slice's GDS.
 
@@ -21,7 +22,7 @@ handoff-eco`` the changed design in ``build/handoff/eco``. Both are part of
 The compact derivative (floorplan notes, Compact derivative) is collected
 the same way by ``make handoff-compact`` in ``build/compact/handoff``, as
 part of ``make signoff-compact``. Its budgets file is written from the
-section Compact slice budgets of ``doc/budgets.rst``. Release 2.0 signed it
+section Compact slice budgets of ``doc/budgets.rst``. Release 2.1 signed it
 off at both levels.
 
 ==============================  ==========================================================
@@ -56,7 +57,7 @@ The changed slice's views are written without the line that names the
 writer's version, so that a new build can be compared with the committed
 copies.
 
-Release 1.0.1 collected these files (``build/handoff/manifest.txt`` and
+Release 1.1 collected these files (``build/handoff/manifest.txt`` and
 ``build/handoff/eco/manifest.txt``, sizes in bytes). The committed files of
 ``handoff/`` and the scripts under ``eco/``, ``flow/`` and ``tools/`` are
 left out of the table. Every file, the GDS files included, repeats byte for
@@ -69,10 +70,10 @@ Changed design              Size         sha256
 ``l1d_slice.def``           28,008,413   e94aa167980b96b6c610c4ff615cc9c8ca7a6732a4990c90a65cb20af19eaefe
 ``l1d_slice.v``             2,598,467    50313b2aaebf1c1fcbe79fa9fb03ac1c1e783bf100456970abb69a54c9d0316e
 ``l1d_slice.spef``          36,633,444   1923a9ada78de17a57f03e33ca909f0a7768b4991204d61b757c22c974dd5655
-``gairdner_l1d.gds``        151,433,958  afd24ddf8265847482fa82c2e5225d6a293b05911f7a49e29a41251692c0025d
-``gairdner_l1d.def``        113,950,886  acb6132f280e75b5dccad78a88c4889d031338be396bfcbc6b7bfa40e8ab21ec
-``gairdner_l1d.v``          5,994,530    caab24993984a0714936259d0daf74beb6a8e4ad4f48f2a2853b8edd3c169016
-``gairdner_l1d.spef``       104,324,597  7d86ec0b7ad23d2b4a4176806cc439104146640b3e101da793482d9b8faf27fa
+``gairdner_l1d.gds``        150,974,546  b3c2bf982a32076bf590ff27ed2d8b718818fcfd48861dd5714396adcc26355c
+``gairdner_l1d.def``        113,581,954  dcc3af59da2ef133dee03a7c37be7b97ae16fd3075d8293585e4ba8005dadf06
+``gairdner_l1d.v``          5,941,673    fea577c424263e828fc184a546c1675d120f495dae3fbabec8bc9493dcf53183
+``gairdner_l1d.spef``       104,790,328  06d88da721dfb06b7e1debe15d274a4acfc7a24d9847a03e3ec6dfe1101be14f
 ``l1d_slice.func.sdc``      1,849        7bfb13cb6457b1355d08da3707734c5cefdb623e7c2943178cc97422d0e2cbb9
 ``l1d_slice.shift.sdc``     1,116        e215d7813a2d58d6e1ab8810c2c30255d945aab7f9468e97a618f52cd87ec53d
 ``gairdner_l1d.func.sdc``   1,790        197e5ea09315d00a30dbae6d5072de5e88d467a0e3c044c0b606793afb665a2e
@@ -90,10 +91,10 @@ Base                        Size         sha256
 ``l1d_slice_slow.lib``      1,692,551    355a859d2f30320f40040e80126f11ce07a24aab08c2efa243d9b16d4ce2ec22
 ``l1d_slice_typical.lib``   1,709,578    729cea8c59a418020b7ae1d37ee43a5ebdad1dfa8132c168cb9e0502f317ce8f
 ``l1d_slice_fast.lib``      1,723,793    f5fbfef299f3f3a5b1a9c311f6ff361e6c325b96162d86315040e093c56b380c
-``gairdner_l1d.gds``        150,257,424  9c07a1b5838f22f7db3848ce5999c75cbf9fec099a9161fd650fa40070b6245a
-``gairdner_l1d.def``        113,950,886  acb6132f280e75b5dccad78a88c4889d031338be396bfcbc6b7bfa40e8ab21ec
-``gairdner_l1d.v``          5,994,530    caab24993984a0714936259d0daf74beb6a8e4ad4f48f2a2853b8edd3c169016
-``gairdner_l1d.spef``       104,324,597  7d86ec0b7ad23d2b4a4176806cc439104146640b3e101da793482d9b8faf27fa
+``gairdner_l1d.gds``        149,798,012  af51fb66e502b11a9f76af1e514efc41c64d77a6fedcbc53c60457fba0baaf54
+``gairdner_l1d.def``        113,581,954  dcc3af59da2ef133dee03a7c37be7b97ae16fd3075d8293585e4ba8005dadf06
+``gairdner_l1d.v``          5,941,673    fea577c424263e828fc184a546c1675d120f495dae3fbabec8bc9493dcf53183
+``gairdner_l1d.spef``       104,790,328  06d88da721dfb06b7e1debe15d274a4acfc7a24d9847a03e3ec6dfe1101be14f
 ==========================  ===========  ==================================================================
 
 The base's constraints and budgets are the same files as the changed
@@ -102,9 +103,9 @@ design's. Its slice views keep the writer's version line.
 Build
 -----
 
-Release 1.0.1 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
-of fe900bb beside the locked limits. It synthesized and laid out both
-levels, wrote the slice's views and collected the base's hand-off on eight
+Release 1.1 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
+of a4277af beside the locked limits, as release 1.0.1 had for fe900bb. It
+synthesized and laid out both levels, wrote the slice's views and collected the base's hand-off on eight
 threads. It then judged the base's slice on seven cores while it applied
 the patch, synthesized the changed slice, laid it out on the routed base,
 wrote its views, timed the top on them, collected the changed hand-off and
@@ -112,9 +113,10 @@ judged the changed slice on the other eight, and last judged the two tops
 one after the other on fourteen threads. Release 1.0 ran both tops at once,
 and the kernel stopped the changed top's run for want of memory.
 
-The base's DEF and netlists equal those of the release build of ca8ce88
-byte for byte, and the changed design's those of run E1, so both layouts
-repeat from the committed files.
+Both slices' DEF files and netlists equal release 1.0.1's byte for byte
+(F5 and E1). The top is the new layout T23, and a build of the same commit
+in another folder gave the same manifest in all 17 files of the base's
+hand-off, so it too repeats from the committed files.
 
 The merge writes its run time into the library and structure records of
 each GDS file, so the GDS files of release 1.0 had new sums in every build.
@@ -139,8 +141,8 @@ handoff-eco`` fail when the committed file differs from a fresh generation.
 Checks
 ------
 
-Release 1.0.1 judged both designs with the sign-off command's release bars,
-as release 1.0 did and with the same verdicts, and the project's own checks
+Release 1.1 judged both designs with the sign-off command's release bars,
+with the verdicts of releases 1.0 and 1.0.1, and the project's own checks
 passed on both:
 
 =====================  ==========================================================
@@ -169,21 +171,21 @@ committed file changed, and ``rebuilt`` failed in the same way on an edited
 file before release 1.0.
 
 The DRC deck checks a sample of the top's windows, 361 of 1,805 on the
-default draw. Four further draws of each final top (``--seed`` 2 to 5,
-``runs/drc_seeds.rst``) passed, so 980 windows of each top are checked and
-the other 825 are not.
+default draw. Four further draws of each top of release 1.0.1 (``--seed`` 2
+to 5, ``runs/drc_seeds.rst``) passed, but release 1.1's top T23 is a new
+layout, and only its default draw was checked.
 
 Limits
 ------
 
 =====================================  ===================  ====================================
-Figure                                 Limit                Changed design (release 1.0)
+Figure                                 Limit                Changed design (release 1.1)
 =====================================  ===================  ====================================
 Slice setup, SS, extracted             at least 0           +36.4 ps (sign-off)
 Slice hold, FF, extracted              at least 0           +3.9 ps (sign-off)
 Cells added and removed in a slice     at most 590 (3%)     409 (2.08%)
-Top setup and hold, sign-off           at least 0           +32.5 and +33.0 ps (SS), +9.1 ps (FF)
-Flat timing, both modes, SS and FF     at least 0           setup +11.2 ps (SS), hold +29.3 ps
+Top setup and hold, sign-off           at least 0           +50.7 and +33.3 ps (SS), +6.3 ps (FF)
+Flat timing, both modes, SS and FF     at least 0           setup +14.1 ps (SS), hold +29.3 ps
                                                             (SS) and +10.1 ps (FF)
 Select path into the column register   at least 0           +14.0 ps (flow's parasitics),
                                                             +41.8 ps (sign-off's)
@@ -208,10 +210,10 @@ Open
 * Figures that rest on the memories' typical-only timing views are
   estimates, at every corner of both levels.
 * ``make signoff`` judges the tops one after the other, since two top
-  runs at once ran out of memory in release 1.0. Release 1.0.1 ran it whole
-  in 181 minutes (``runs/release.rst``).
-* The DRC deck checked 980 of each top's 1,805 windows, over five draws.
-  The other 825 are unchecked.
+  runs at once ran out of memory in release 1.0. Release 1.1 ran it whole
+  in 86 minutes (``runs/release.rst``).
+* The DRC deck checked 361 of each top's 1,805 windows, on the default draw.
+  The other 1,444 are unchecked.
 
 Compact derivative
 ------------------
@@ -232,19 +234,20 @@ south pins of the floorplan notes (Compact derivative, Placed arrangement)
 on M5 and its supply pins on the M6 straps. The top's GDS merges the compact
 slice's.
 
-Release 2.0 (commit a6e108c, ``runs/release.rst``) collected them from a
-clean checkout, with the layouts of runs C8 (slice) and C10 (top), and
-signed both levels off. Its manifest:
+Release 2.1 (commit dbb483a, ``runs/release.rst``) collected them from a
+clean checkout, with the layouts of runs C8 (slice) and C12 (top), and
+signed both levels off. Its manifest (the slice's files have release 2.0's
+sums):
 
 ==========================  ===========  ================================================================
 File                        Bytes        sha256
 ==========================  ===========  ================================================================
-``gairdner_l1d.def``        95,727,263   7e3a2257c8afe271dc9c4b492eebac46b503b86bd23f39e7eb6df208ffcf6721
+``gairdner_l1d.def``        95,557,199   4c5cda21b72309d769e2f83a252a22f47dba6446aadbd10973e2641b5fb12db6
 ``gairdner_l1d.func.sdc``   1,790        197e5ea09315d00a30dbae6d5072de5e88d467a0e3c044c0b606793afb665a2e
-``gairdner_l1d.gds``        137,468,912  a01a7015c5f4c5241b29aab1ca439c7877fffe8100e0020063b827923181522f
+``gairdner_l1d.gds``        137,055,412  cb2022c06daecc66f3564f755bee80dda2e0f60844ce713afd39bff565c3b94e
 ``gairdner_l1d.shift.sdc``  824          2b3cd9d3cbb9c9f14c06ccff8a59c56b9f3d551ad778c996eec5e5e2371c16c6
-``gairdner_l1d.spef``       114,398,525  eed4bdc3ab27fe25d544e89b89e7a606a00e6fa7a7d5788b036f4423a6dbd896
-``gairdner_l1d.v``          6,410,607    3b1444773a2458406e13346e57fc9d799a1506cb5c43f21e86a03898a98d5bed
+``gairdner_l1d.spef``       113,971,818  ac591da1a97f93fc4f0955eb495dba684a4ac18da7cc11dd64b56c5bc90d02f5
+``gairdner_l1d.v``          6,414,968    5e79c11d4620084c9208f15b1389084790f87332c4dfceb77c0cdd61833b0926
 ``l1d_slice.def``           27,981,498   be5e5d1ecba8c3d4382ebd1181d1e9dbac8c4e15c156de09a60068a999d32ad5
 ``l1d_slice.func.sdc``      1,849        7bfb13cb6457b1355d08da3707734c5cefdb623e7c2943178cc97422d0e2cbb9
 ``l1d_slice.gds``           34,117,346   ae9cb70bf15caa69df6b577e7f0b48f808ab685ad0a9c49fcacc9e9418bc1aba

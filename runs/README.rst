@@ -3,7 +3,9 @@ Runs
 
 The RTL was frozen at commit 46fd8f8. Runs F4, F5 and T8 to T10 use the
 frozen RTL; a later change of it needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. The one change since is the mended
+install and victim read scheduler of a4277af (a CONTROL bound of 0 acts as
+1), for the failing ``+test=conflicts``, which runs T23, C11 and C12 carry.
 
 One row for each run, oldest first. The commit column names the commit that
 holds the scripts and RTL of the run: runs S1 to P2 ran on the RTL of
@@ -186,6 +188,9 @@ C8     fed7f3c        l1d_slice       20           GDS          +27.4      0    
 C8     fed7f3c        gairdner_l1d    20           GDS          +1.0       0         +8.2     40        0      6,630       59,052  compact_route.rst
 C9     e36ba62        gairdner_l1d    20           GDS          -13.9      -49.1     +8.2     65        0      6,582       58,678  compact_route.rst
 C10    9fb6cc4        gairdner_l1d    20           GDS          +15.8      0         +8.2     41        0      6,622       58,690  compact_route.rst
+T23    a4277af        gairdner_l1d    20           GDS          +36.0      0         +10.1    35        0      --          53,138  control_bounds.rst
+C11    a4277af        gairdner_l1d    20           GDS          +20.2      0         +8.2     24        0      6,602       58,777  control_bounds.rst
+C12    dbb483a        gairdner_l1d    20           GDS          +16.2      0         +8.2     26        0      6,599       58,759  control_bounds.rst
 =====  =============  ==============  ===========  ===========  =========  ========  =======  ========  =====  ==========  ======  =========================
 
 F1 to F3 and T2 to T7 ran on working versions of the scripts, constraints
@@ -290,3 +295,13 @@ global-route-top``. P78 is the committed flow and gave the layout of P31,
 and P84 the merge region alone, which gave that of P71. The others ran with
 working copies of the grid scripts and the placer's arguments on the command
 line. Their hold slack was not taken.
+
+T23 and C11 lay the base and compact tops out again from synthesis with the
+mended scheduler (``make release-layout`` and ``make release-layout-compact``
+at a4277af), over the slices of F5 and C8, which came out unchanged. C12 is
+C11 with the rail vias of the north band's centre keep-out on every second
+strap (dbb483a), after C11's VSS drop of 2.62% failed the top's share. Their
+figures are taken as for T21 and C10, with cells counted by ``make
+check-final`` (``control_bounds.rst``). Release 1.1 rebuilt F5, E1's slice
+and T23, and the changed top keeps T23's layout; release 2.1 rebuilt C8 and
+C12 (``release.rst``).

@@ -439,3 +439,146 @@ The project's own checks then passed (``make checks-compact``)::
 this build is in ``doc/handoff.rst`` (Compact derivative). The DRC deck ran
 on the default draw of the top's windows, and the further draws are in
 ``runs/drc_seeds.rst``.
+
+Commit a4277af (release 1.1)
+----------------------------
+
+Release 1.1 carries the mended install and victim read scheduler, in which
+a CONTROL bound of 0 acts as 1 (``runs/control_bounds.rst``). It ran ``make
+signoff SIGNOFF_ARGS=--release CORES=8-14`` in a clean clone of a4277af
+beside the locked limits, with an empty build folder and an empty home
+folder, from 23:01 to 00:27 UTC (86 minutes). The layouts of both levels and
+the base's hand-off took 4 minutes on eight threads, the changed slice and
+its hand-off one more, the slices' sign-off runs and the own checks of both
+designs about 22 minutes side by side, and the tops' runs 32 and 28
+minutes one after the other on fourteen threads. For its first 47 minutes a
+release build of the compact derivative (below) ran beside it on cores 0 to
+7, and then trials of ours on cores 7 to 14.
+
+The slice came out unchanged, and so did the changed slice of E1: their DEF
+files, netlists, parasitics, GDS and views have release 1.0.1's sums. The
+top was synthesized and laid out again (T23): 25,490 synthesized cells
+against 25,512, and 53,138 routed cells with 7,158 hold buffers against
+T21's 53,781 and 7,827. A build of the same commit in our own build folder
+gave the same hand-off manifest in all 17 files, and a layout of the top at
+dbb483a, whose only change to the base's layout inputs is a setting that the
+base leaves at its old value, gave the same DEF and netlist. The changed top
+needs no edit, as before: ``make eco-top`` reported ``ECO top: DEF and
+netlist equal to the base's``.
+
+The sign-off command, with ``--release``, gave::
+
+    SIGNOFF PASS l1d_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS l1d_slice_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS gairdner_l1d: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL gairdner_l1d_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+    error run: frozen.start is the final layout itself
+
+The changed top fails only on the ``tool:`` row of ``signoff/pending``, as
+in release 1.0.1. The frozen check was then run alone with each start on
+this build (the base's DEF, and its routed database in a copy of the
+configuration outside the repository), and it stopped in the same two ways
+with version 1.6d. Every item of both slice levels has release 1.0.1's
+figures. Excerpts of the tops::
+
+    gairdner_l1d      setup/func/SS pass 0.050549 ns (at least 0), u_table.g_entry[0].u_entry.install_ready$_SDFF_PP0_/QN to u_slice7/inst_valid
+    gairdner_l1d      hold/func/FF pass 0.006432 ns (at least 0), scan_in[19] to u_slice2/scan_in[3]
+    gairdner_l1d      port_skew/func/SS/clk pass 0.046075 ns (at most 0.0588), 0 of 1562 port registers over
+    gairdner_l1d      drop/VDD pass 1.7146 % (at most 2.5), 12 mV at u_slice1 (510.57, 66.507)
+    gairdner_l1d      drop/VSS pass 1.8873 % (at most 2.5), 13.2 mV at load_slew23958 (599.616, 123.66)
+    gairdner_l1d      total pass 351.7 mW on the run test=workload, mode func, corner TT
+    gairdner_l1d      branches pass 99.329 % (at least 90), 148 of 149 covered; not rtl/l1d_array_sched.sv:163 (else)
+    gairdner_l1d      mutants/control pass 95 % (at least 70), 19 of 20 caught
+    gairdner_l1d      record setup_slack_ns pass 0.050549, recorded as 0.032458 (within 0.0235)
+    gairdner_l1d      record wire_length_um pass 7.7928e+05, recorded as 7.757e+05 (within 1.55e+04)
+    gairdner_l1d_eco  setup/func/SS pass 0.050692 ns (at least 0)
+    gairdner_l1d_eco  hold/func/FF pass 0.006265 ns (at least 0), scan_in[19] to u_slice2/scan_in[3]
+    gairdner_l1d_eco  total pass 352.2 mW on the run test=workload,eco=1, mode func, corner TT
+    gairdner_l1d_eco  mutants/all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+
+The record check compares each top's figures with the rows of
+``runs/signoff.csv``, which hold T21's, and every figure lies within its 2%.
+The file was not written again, so its top rows remain T21's. The
+uncovered branch is the saturation of a victim read's wait at 15 cycles,
+which no run reaches. The project's own checks passed on both designs::
+
+    Flat timing func slow: setup 36.0 ps (TNS 0.0), hold 28.7 ps (TNS 0.0)
+    Flat timing func fast: setup 266.5 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+    Clock arrival func slow: top 612.1 ps (569.7 to 636.9, 3694 registers), slices 604.1 ps (570.9 to 637.3, 21584 registers), -8.0 ps apart
+    SCAN SHIFT PASS, 8 chains, 401-bit pattern
+    SCAN SHIFT PASS, 76 chains, 401-bit pattern
+    RESET 4STATE PASS
+
+and on the changed design flat timing gave setup +14.1 ps at SS and hold
++29.3 ps at SS and +10.1 ps at FF, with the same scan and reset results.
+``make signoff`` ended with exit status 2, from the changed top's frozen
+item alone. The DRC deck ran on the default draw of each top's windows.
+
+Commit a4277af, compact derivative
+----------------------------------
+
+A ``make signoff-compact SIGNOFF_ARGS=--release`` of a4277af in a clean
+clone, on cores 0 to 7 beside release 1.1's build, laid out the compact top
+again from synthesis (C11) and passed the slice (``SIGNOFF PASS
+l1d_slice_compact``, 30 checks, C8's figures). On the top, 26 checks had
+passed and the drop check had failed::
+
+    FAIL  ir           1 of 2 items passed, 1146 s
+            fail drop/VSS: 2.6159 % (at most 2.5), 18.3 mV at rebuffer8956 (472.986, 98.82)
+
+when we stopped the build, so that its top's run did not hold memory while
+release 1.1's base top was judged. The cause and the fix (C12) are in
+``runs/control_bounds.rst``. Nothing else of this build is quoted.
+
+Commit dbb483a (release 2.1)
+----------------------------
+
+Release 2.1 is the compact derivative with the mended scheduler and the
+denser rail vias of C12. It ran ``make signoff-compact SIGNOFF_ARGS=--release
+CORES=7-14 ALL_CORES=7-14 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` in a
+clean clone of dbb483a beside the locked limits, with an empty build folder
+and an empty home folder, from 23:55 to 01:02 UTC (67 minutes). The layouts
+and the hand-off took about 4 minutes and the slice's sign-off run 12, beside
+release 1.1's judging. We then held the make's shell for 14 minutes between
+the slice's and the top's sign-off runs (it was stopped during the slice's
+run and let go at 00:26), so that the top's run did not start while
+release 1.1's changed top was judged in the first half of its run, which
+holds the most memory. No running check was stopped. The top's run then
+took 33 minutes and the own checks 3.
+
+It rebuilt the slice of C8 unchanged (the manifest's slice files have
+release 2.0's sums), and the top's DEF and netlist equal our trial C12's. The
+sign-off command, with ``--release``, gave::
+
+    SIGNOFF PASS l1d_slice_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS gairdner_l1d_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpts of the top's report::
+
+    setup/func/SS pass 0.008527 ns (at least 0), ev_ready to u_evict.ev_addr[13]$_DFF_P_/D
+    hold/func/FF pass 0.011541 ns (at least 0), u_table.g_entry[2].u_entry.await_beats[0]$_SDFF_PP0_/QN to u_table.g_entry[19].u_entry.line[6]$_DFFE_PP_/SI
+    port_skew/func/SS/clk pass 0.045077 ns (at most 0.0588), 0 of 1558 port registers over
+    drop/VDD pass 2.0623 % (at most 2.5), 14.4 mV at u_slice1 (459.261, 53.007)
+    drop/VSS pass 1.8231 % (at most 2.5), 12.8 mV at u_slice1 (459.261, 55.323)
+    total pass 355.4 mW on the run test=workload,eco=1, mode func, corner TT
+    mutants/all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants/control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    branches pass 99.338 % (at least 90), 150 of 151 covered; not build/compact/eco/rtl/l1d_array_sched.sv:163 (else)
+    goals die_area_um2 pass 1.3342e+05 (at most 1.35e+05)
+    record setup_slack_ns pass 0.008527, recorded as 0.013412 (within 0.0235)
+    record wire_length_um pass 8.5375e+05, recorded as 8.5804e+05 (within 1.72e+04)
+
+The record check compares with C10's rows of ``runs/signoff.csv``, which
+were not written again. The own checks passed::
+
+    pass  SLVT share  10897 of 58759 cells, 18.5%, target at most 32.0%
+    Flat timing func slow: setup 16.2 ps (TNS 0.0), hold 23.6 ps (TNS 0.0)
+    Flat timing func fast: setup 273.0 ps (TNS 0.0), hold 8.2 ps (TNS 0.0)
+    SCAN SHIFT PASS, 8 chains, 401-bit pattern
+    SCAN SHIFT PASS, 76 chains, 401-bit pattern
+    RESET 4STATE PASS
+
+``make signoff-compact`` ended with exit status 0. The top's setup slack at
+SS fell from +13.4 ps (C10) to +8.5 ps, on ``ev_ready`` into the eviction
+address register, and the VSS drop from 2.49% to 1.82%. The DRC deck ran on
+the default draw of the top's windows only.
