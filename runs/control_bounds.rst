@@ -28,6 +28,10 @@ same run passes, and so do all fifteen runs of ``make sim``::
     PASS test=conflicts
     15 passed, 0 failed
 
+All fifteen runs also pass in the four-state simulator on the mended RTL
+(``make sim-4state`` at c921fc4), ``+test=conflicts`` with the same REPORT
+lines.
+
 The scheduler is in the top, so the slices, their layouts and the late
 change's patch are untouched. Every top built from the RTL was laid out
 again from synthesis: the base top (T23), which the changed design's top
@@ -117,6 +121,3 @@ Not run
 
 * The DRC deck's further draws (``runs/drc_seeds.rst``) were not run on the
   new tops, so each top has only its default draw checked.
-* The four-state simulator's runs of the bench (``make sim-4state``) were
-  not run on the mended RTL. The four-state reset run is part of the own
-  checks of each release.
