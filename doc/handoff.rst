@@ -172,8 +172,10 @@ file before release 1.0.
 
 The DRC deck checks a sample of the top's windows, 361 of 1,805 on the
 default draw. Four further draws of each top of release 1.0.1 (``--seed`` 2
-to 5, ``runs/drc_seeds.rst``) passed, but release 1.1's top T23 is a new
-layout, and only its default draw was checked.
+to 5, ``runs/drc_seeds.rst``) passed. Release 1.1's top T23 is a new
+layout, on which the default draw and seeds 2 and 3 passed, so 729 windows
+of the base's top are checked. The changed top was checked on its default
+draw only.
 
 Limits
 ------
@@ -212,8 +214,9 @@ Open
 * ``make signoff`` judges the tops one after the other, since two top
   runs at once ran out of memory in release 1.0. Release 1.1 ran it whole
   in 86 minutes (``runs/release.rst``).
-* The DRC deck checked 361 of each top's 1,805 windows, on the default draw.
-  The other 1,444 are unchecked.
+* The DRC deck checked 729 of the base top's 1,805 windows over three draws
+  and 361 of the changed top's on the default draw. The others are
+  unchecked.
 
 Compact derivative
 ------------------

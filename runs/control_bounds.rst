@@ -119,5 +119,6 @@ slices' views, fell to +4.3 ps, while flat timing at FF is unchanged.
 Not run
 -------
 
-* The DRC deck's further draws (``runs/drc_seeds.rst``) were not run on the
-  new tops, so each top has only its default draw checked.
+* The DRC deck's further draws ran on the new tops after the releases,
+  seeds 2 and 3 of T23 and C12, and passed (``runs/drc_seeds.rst``). No
+  further draw ran on the changed top's GDS.

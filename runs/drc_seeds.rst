@@ -121,3 +121,35 @@ Seed 2 gave::
 Seed 3 gave 327,273 markers in those rules. The lists are
 ``runs/drc_windows/gairdner_l1d_compact_seed{0,2,3}.txt``. 531 of the
 compact top's 1,394 windows are checked, and the other 863 are not.
+
+Tops with the mended scheduler
+------------------------------
+
+The tops of releases 1.1 (T23) and 2.1 (C12) are new layouts
+(``runs/control_bounds.rst``), so the draws above do not cover them. After
+both releases we ran the deck alone on further draws of their release GDS
+files, in the release builds, seven threads a run, the base on cores 0 to 6
+and the compact top on cores 7 to 13. The lists are
+``runs/drc_windows/gairdner_l1d_t23_seed*.txt`` and
+``runs/drc_windows/gairdner_l1d_compact_c12_seed*.txt`` (seed 0 is the
+release run's default draw). The same seed found a few dozen windows
+different from the lists of T21 and C10, so the lists are kept per layout.
+
+=========================  ====  =======  ==========  ============  ========
+Top                        Seed  Verdict  New         Checked in    Minutes
+                                          windows     all
+=========================  ====  =======  ==========  ============  ========
+``gairdner_l1d`` (T23)     0     pass     361         361           --
+``gairdner_l1d`` (T23)     2     pass     202         563           38
+``gairdner_l1d`` (T23)     3     pass     166         729           33
+``gairdner_l1d_compact``   0     pass     279         279           --
+``gairdner_l1d_compact``   2     pass     148         427           31
+``gairdner_l1d_compact``   3     pass     109         536           27
+=========================  ====  =======  ==========  ============  ========
+
+Each passed the deck's three items, with 328,748 to 330,058 markers on the
+compact top and 427,932 and 429,287 on T23 in the rules that stock blocks also
+break. The changed top (``gairdner_l1d_eco``), whose GDS differs from the
+base's only in the slices', was run on its default draw alone. On T23 729
+of the 1,805 windows are checked and 1,076 are not; on C12 536 of the 1,394
+are checked and 858 are not.
