@@ -275,7 +275,9 @@ Stores
 ------
 
 ``st_ready`` is low while the block is in reset, and for the cycles in which
-a forced install takes the write port (see `Installs`_). Otherwise it is high.
+a forced install takes the write port (see `Installs`_). A forced install
+that a drop accepted in cycle t cancels can still hold ``st_ready`` low up to
+cycle t+2. Otherwise it is high.
 A store is accepted in a cycle in which ``st_valid`` and ``st_ready`` are both
 high. A store writes only the bytes that its mask enables, and an all-zero
 mask is allowed.
@@ -320,7 +322,8 @@ stream         a line buffer allocated by a streaming request; takes two fill
                it is reused or dropped
 castout        a line buffer allocated by a castout request; takes the victim
                row from the array; sends it as two eviction beats; matches
-               until the second beat is accepted
+               loads presented before the cycle in which its second beat is
+               accepted
 =============  ===============================================================
 
 A buffer matches a line when it holds that line address and its role is
@@ -335,8 +338,8 @@ Allocation
 ``mq_ready``, ``mq_id`` and ``mq_line_id`` are registers. ``mq_ready`` is high
 when at least one fill buffer is free and at least one line buffer is free or
 reusable, and the block is out of reset. A line buffer is reusable when it
-holds a complete streaming line (both beats arrived) whose done has been
-reported. ``mq_id`` is the lowest free fill buffer and ``mq_line_id`` is the
+holds a complete streaming line (both beats arrived), from the cycle after its
+done. ``mq_id`` is the lowest free fill buffer and ``mq_line_id`` is the
 lowest free line buffer, or if there is none the lowest reusable one. A request
 accepted in cycle t (``mq_valid`` and ``mq_ready`` high) receives the IDs shown
 in cycle t:
@@ -408,26 +411,31 @@ group) in all eight columns. An install is issued only when
   since such a store merges into the buffer after the install reads it;
 * no store accepted in the same cycle writes the array in that memory.
 
-An install that has waited ``CONTROL.install_bound`` cycles is forced:
-``st_ready`` is taken low until the install is issued. After the install
-writes the array, ``mq_done`` reports the buffer in some cycle D. The buffer
-keeps matching loads and stores presented up to and including cycle D+2, and
-``mq_id`` may show it again from cycle D+4 on. The LSU sets its tag at cycle
-D, so a load or store that saw the old tag still finds the line, provided that
-the LSU looks a request's tag up at most two cycles before presenting it.
+An install can go from slot s, the slot after the cycle of its last beat and,
+for a castout request, after its victim read. Each slot from s on without it
+counts as waited, and an install that has waited ``CONTROL.install_bound``
+slots is forced: ``st_ready`` is low from cycle s+1+``install_bound`` until
+the install is issued. After the install writes the array, ``mq_done`` reports
+the buffer in some cycle D. The buffer keeps matching loads and stores
+presented up to and including cycle D+2, and ``mq_id`` may show it again from
+cycle D+4 on. The LSU sets its tag at cycle D, so a load or store that saw the
+old tag still finds the line, provided that the LSU looks a request's tag up
+at most two cycles before presenting it.
 
 Castouts and evictions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A castout request accepted in cycle t reads the victim row (the request's set
 and way) from all eight columns into its line buffer, in a cycle after t in
-which no load presented in that cycle needs that memory. A victim read that
-has waited ``CONTROL.victim_bound`` cycles is forced and wins the read port
-over loads presented in that cycle. The victim is then sent as beat 0 and beat
-1 on the ``ev_`` port. ``ev_valid``, ``ev_addr``, ``ev_beat`` and ``ev_data``
-hold until ``ev_ready`` is high. Castouts are sent in the order their victim
-reads were issued, and the eviction port sustains one beat a cycle while
-``ev_ready`` is high.
+which no load presented in that cycle needs that memory. A victim read not
+made in slots t+1 to t+``CONTROL.victim_bound`` is forced from slot
+t+1+``victim_bound``, and a forced victim read wins the read port over loads
+presented in that cycle. One victim read is issued a slot, the lowest line
+buffer first. A slot that goes to another victim read counts towards the
+bound. The victim is then sent as beat 0 and beat 1 on the ``ev_`` port.
+``ev_valid``, ``ev_addr``, ``ev_beat`` and ``ev_data`` hold until ``ev_ready``
+is high. Castouts are sent in the order their victim reads were issued, and
+the eviction port sustains one beat a cycle while ``ev_ready`` is high.
 
 Drops
 ~~~~~
@@ -438,9 +446,9 @@ buffer that matches its line from matching loads and stores presented from
 cycle t+1 on. A castout buffer is not affected. A fill buffer whose install
 has not been issued is cancelled and never installed. A dropped buffer that is
 still awaiting beats stays allocated until they arrive, discards them without
-an error, and reports done (see `Completion`_). Like every buffer, it can be
-allocated again from the fourth cycle after its done. A drop that
-matches no buffer does nothing.
+an error, and reports done (see `Completion`_). Like every buffer that becomes
+free, it can be allocated again from the fourth cycle after its done. A drop
+that matches no buffer does nothing.
 
 Order of requests
 -----------------
@@ -490,14 +498,18 @@ Wherever requests meet on one line, row, buffer or port, the outcome is:
      - the allocation happens, then the drop stops the new buffer too; the
        LSU must not send this
    * - drop accepted in cycle t and the install of its fill buffer
-     - an install issued up to cycle t+1 completes and reports done; a later
-       one is cancelled. The LSU never sets the tag of a line it dropped,
+     - an install decided up to cycle t+1 (the one of slot t) completes and
+       reports done, and a later one is cancelled. A forced install that the
+       drop cancels can hold ``st_ready`` low up to cycle t+2, and ``FORCED``
+       does not count it. The LSU never sets the tag of a line it dropped,
        whatever done reports
    * - drop accepted in cycle t and a beat for the dropped buffer
      - the beat is discarded; a load presented up to cycle t may be served
        with or without its bytes
    * - drop of a complete streaming line
-     - the line buffer is free again from the sixth cycle after the drop
+     - the line buffer is free again from the sixth cycle after the drop. A
+       request accepted in the first two cycles after the drop can still take
+       it as reusable, and then keeps it
    * - drop and a load of its line
      - loads presented in the drop's cycle may still be served from the
        buffer; loads from the next cycle on are not
@@ -603,11 +615,12 @@ Addr    Name        Access  Fields
                             victim reads; both saturate at 65535
 ======  ==========  ======  ====================================================
 
-An error event in the same cycle as a write that clears its bit leaves the
-bit set. Bits outside the listed fields read zero. A new bound is first used
-within two cycles of its write's ``reg_ack``, and a bound of 0 acts as 1. A
-load on a disabled port is dropped at the input register and claims no
-memory.
+An error event in the same cycle as a write that clears its bit leaves the bit
+set. Bits outside the listed fields read zero. A new bound is used for the
+installs and victim reads decided from the ``reg_ack`` cycle a on, the one of
+slot a-1 included, and also for those already waiting or forced. A bound of 0
+acts as 1. A load on a disabled port is dropped at the input register and
+claims no memory.
 
 Reset
 -----
@@ -657,3 +670,5 @@ the ones marked with the error it sets.
   (``fill_drop`` flags an unexpected ID or beat).
 * The L2's credit count, and every beat it has not yet delivered, are reset
   with the block, and the LSU's miss queue and tags likewise.
+* The L2 takes every eviction beat within a bounded time, without waiting for
+  a fill beat or for a request to this block.

@@ -214,8 +214,8 @@ Block and timing, in the cycle model:
 * A dropped fill buffer reports done once its beats are in and any install
   already issued is written. Every fill buffer, dropped or not, may be
   allocated again from D+4.
-* A drop accepted in cycle t cancels an install that would be decided in
-  cycle t+1. Installs decided earlier complete.
+* A drop accepted in cycle t cancels the installs decided from cycle t+2 on.
+  The cycle model cancels from t+1 on, one cycle earlier.
 * Loads see an arriving beat only when it is written (``fill_write``).
 * A forced install takes ``st_ready`` low from the cycle after its bound is
   reached until the cycle in which it is decided.
