@@ -1,7 +1,7 @@
 # GAIRDNER-L1D build
 #
-# make test      what CI runs: sign-off of sources, bench, mutants and coverage, the slice to global placement, early checks,
-#                and the compact derivative's lock check
+# make test      what CI runs: sign-off of sources, bench, mutants and coverage of the frozen and the changed RTL, the
+#                slice to global placement, early checks
 # make sim       the bench alone, every run
 # make model     protocol models (outside CI)
 # make signoff   every level to GDS, the sign-off command and the project's own checks, base and ECO
@@ -36,22 +36,36 @@ include tools/compact.mk
 endif
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources, the bench and mutants at both levels, the slice
-# through global placement with its checks, and the early constraint checks.
-# The top's early check reads the placed slice's timing views, so that paths
-# into the slices are judged too.
+# Sign-off of the sources, the bench, mutants and coverage at both levels of
+# the frozen RTL and of the changed RTL that the compact derivative releases,
+# the slice through global placement with its checks, and the early
+# constraint checks. The top's early check reads the placed slice's timing
+# views, so that paths into the slices are judged too.
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci-function-l1d_slice ci-function-gairdner_l1d ci-flow ci-lock-compact
-test: tools-present ci-function-l1d_slice ci-function-gairdner_l1d ci-flow ci-lock-compact
+.PHONY: ci-function-l1d_slice ci-function-gairdner_l1d ci-function-l1d_slice_compact ci-function-gairdner_l1d_compact \
+  ci-eco-rtl ci-eco-configs ci-flow
+test: tools-present ci-function-l1d_slice ci-function-gairdner_l1d ci-eco-rtl ci-function-l1d_slice_compact \
+  ci-function-gairdner_l1d_compact ci-eco-configs ci-flow
 
-ci-function-l1d_slice ci-function-gairdner_l1d: ci-function-%:
+ci-function-l1d_slice ci-function-gairdner_l1d ci-function-l1d_slice_compact ci-function-gairdner_l1d_compact: ci-function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$*
 
-# The compact derivative's configurations against their locked limits.
-ci-lock-compact:
-	signoff run signoff/l1d_slice_compact.toml --only lock --out $(CI_OUT)/l1d_slice_compact
-	signoff run signoff/gairdner_l1d_compact.toml --only lock --out $(CI_OUT)/gairdner_l1d_compact
+# CHANGED RTL
+# The patch is applied to copies of the frozen sources for both changed
+# designs, failing on an offset or fuzz. The base's changed configurations
+# read the copy in $(BUILD)/eco and the compact ones the copy in
+# $(BUILD)/compact/eco, which must hold the same files.
+ci-function-l1d_slice_compact ci-function-gairdner_l1d_compact ci-eco-configs: ci-eco-rtl
+
+ci-eco-rtl:
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory eco-rtl BUILD=$(BUILD)/compact
+	diff -r $(BUILD)/eco/rtl $(BUILD)/compact/eco/rtl
+
+ci-eco-configs:
+	signoff run signoff/l1d_slice_eco.toml --only lock,design --out $(CI_OUT)/l1d_slice_eco
+	signoff run signoff/gairdner_l1d_eco.toml --only lock,design --out $(CI_OUT)/gairdner_l1d_eco
 
 ci-flow: check-floorplan-slice check-floorplan-case equivalence-placed-slice early-placed-slice slice-views early-gairdner_l1d
 
